@@ -8,15 +8,15 @@ package atu_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int HOSTS          = 4;
-  localparam int LANES          = 4;
-  localparam int SHARED_ENTRIES = 12;
-  localparam int WB_RESERVED    = 2;
+  localparam int HOSTS           = 4;
+  localparam int LANES           = 4;
+  localparam int SHARED_ENTRIES  = 12;
+  localparam int WB_RESERVED     = 2;
   localparam int TRACKER_ENTRIES = 8;
-  localparam int WINDOWS        = 16;
-  localparam int TABLE_ENTRIES  = 1024;
-  localparam int AGE_LIMIT      = 8;
-  localparam int SCAN_CHAINS    = 8;
+  localparam int WINDOWS         = 16;
+  localparam int TABLE_ENTRIES   = 1024;
+  localparam int AGE_LIMIT       = 8;
+  localparam int SCAN_CHAINS     = 8;
 
   // ---------------------------------------------------------------------------
   // Opcodes and filter classes
@@ -27,9 +27,9 @@ package atu_pkg;
   localparam logic [3:0] OP_EVICT     = 4'd2;
   localparam logic [3:0] OP_WRITEBACK = 4'd3;
 
-  localparam logic [1:0] CLASS_RDS = 2'd0;
-  localparam logic [1:0] CLASS_RDX = 2'd1;
-  localparam logic [1:0] CLASS_EVICT = 2'd2;
+  localparam logic [1:0] CLASS_RDS       = 2'd0;
+  localparam logic [1:0] CLASS_RDX       = 2'd1;
+  localparam logic [1:0] CLASS_EVICT     = 2'd2;
   localparam logic [1:0] CLASS_WRITEBACK = 2'd3;
 
   // ---------------------------------------------------------------------------
@@ -47,9 +47,12 @@ package atu_pkg;
   // Ring
   // ---------------------------------------------------------------------------
 
+  localparam int         RING_FLITS    = 6;
+
   localparam logic [1:0] RING_READ     = 2'd0;
   localparam logic [1:0] RING_WRITE    = 2'd1;
   localparam logic [1:0] RING_RESPONSE = 2'd2;
+  localparam logic [1:0] RING_IGNORED  = 2'd3;
 
   localparam logic [1:0] RING_OK          = 2'd0;
   localparam logic [1:0] RING_CORE_RESET  = 2'd1;
@@ -98,6 +101,21 @@ package atu_pkg;
     logic [62:0] body;
     body = {secded_checks(data), data};
     secded_encode = {^body, body};
+  endfunction
+
+  // Data bits that feed check bit b
+  function automatic logic [56:0] secded_check_mask(input int b);
+    for (int j = 0; j < 57; j++) begin
+      secded_check_mask[j] = |(secded_code(j) & (6'd1 << b));
+    end
+  endfunction
+
+  // Bit 63 is the parity of the data bits whose code has even weight, since
+  // each data bit counts once itself and once in every check bit it feeds.
+  function automatic logic [56:0] secded_parity_mask();
+    for (int j = 0; j < 57; j++) begin
+      secded_parity_mask[j] = ~^secded_code(j);
+    end
   endfunction
 
   // Line check carried by BISnp and BIRsp
