@@ -1,0 +1,229 @@
+.. ==========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ==========================================================================
+
+===========================
+salekhard-atu design review
+===========================
+
+1 Findings
+==========
+
+The specification was reviewed before the RTL was written, by working concrete
+cases through it: area against the floorplan, timing budgets across the
+boundaries and corners, the clock and power grids, and the hazards of the
+design. Its findings are DR-1 to DR-13. A second review worked through the
+interface specification and found R2-1 to R2-6. Each finding is listed below
+with its failing case, its severity, the fix and the test or run that covers
+it.
+
+Runs named without a prefix belong to the top-level testbench, and partition
+runs to the partition testbench. ``filter_messages`` and ``filter_lane`` are
+the Murphi models run by ``make model``, and the remaining checks are scripts
+of the project. A run that does not exist yet is planned. Each row stays open
+until its run passes, and the status column records the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 7 27 18 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1 Filter throughput
+     - Two banks with one lookup each serve no more than the two shared lookups
+       offered per cycle. Random lines put all four head requests into one
+       bank about one cycle in eight, that slot is lost, and the slice reaches
+       about 3.5 translations per cycle.
+     - high
+     - Four lanes (bank and half), a 12-entry shared buffer, and private
+       priority with aging at the merge (specification, section 3.1).
+     - ``workload``, ``translations_per_cycle`` at least 3.96
+     - open
+   * - DR-2 Bypass misses
+     - A lookup whose read is captured on the edge that writes the previous
+       update to its set gets the old word, with nothing left in F2 to
+       bypass. It allocates a second entry for the line and grants E while
+       another host holds S. A victim entered into the tracker in F2 is
+       missed by the next tracker compare in the same way.
+     - high
+     - Last-write register bypass in F1, and a tracker compare that includes
+       the F1 and F2 allocations (specification, section 3.3).
+     - ``filter_lane``, ``collide``
+     - open
+   * - DR-3 Dirty data order
+     - Host 1 holds X modified and host 0 reads X. If host 1 answers the
+       BISnpData at once, the read is granted before the writeback reaches
+       memory and returns stale data. If host 1 waits and its writeback is
+       parked on the tracker entry of X, the line deadlocks.
+     - high
+     - Evicts and writebacks are not parked, a writeback leaves presence
+       unchanged, and a host with a writeback outstanding answers after its
+       completion (interface specification, sections 7.4 and 8).
+     - ``filter_messages``, ``collide``
+     - open
+   * - DR-4 Full tracker
+     - Eight parked RdX fill a tracker, and a ninth lookup that needs an entry
+       stalls in F1. The replay released by the first BIRsp must pass the
+       stalled stages, and the lane hangs.
+     - high
+     - A lookup without a free entry changes nothing and is retried. An entry
+       stays live until its replays have passed F1 (interface specification,
+       section 7.4).
+     - ``filter_lane``, ``evict_set``
+     - open
+   * - DR-5 Snoop round trip
+     - A tracker entry lives about 4 + H cycles for a host answer time H. With
+       8 entries per bank, any H above 4 cycles stalls a bank once most
+       lookups evict a holder, as they do after warm-up.
+     - medium
+     - 8 entries per lane (32 in all), 12 shared-buffer entries per port,
+       retry instead of stall, sizing for H = 16 (specification, section 3.4).
+     - ``overflow``, figure recorded
+     - open
+   * - DR-6 BISnp queueing
+     - In one cycle one bank snoops host 1 for an RdX and the other evicts a
+       victim held by hosts 1 and 2. The one snoop channel of host 1 cannot
+       take both, and one cycle of ``bisnp1_ready`` low does the same, while
+       F2 cannot stall.
+     - medium
+     - One sender per host sends the snoops of the tracker entries as its
+       channel allows (specification, section 3.4).
+     - ``backpressure``
+     - open
+   * - DR-7 Filter SRAM contents
+     - After power-up a random word is a double-bit error about half the
+       time, and correcting and looking up again repeats for ever on it.
+       Other ways decode to false entries.
+     - high
+     - Initialization of all rows for 128 cycles after each core reset, no
+       ``sf_req`` accepted until it ends. A double-bit error invalidates the
+       way and sets the fatal-error flag (interface specification, section
+       7.5).
+     - ``reset_core`` and ``reset_both`` from a random start state,
+       ``filter_ecc``
+     - open
+   * - DR-8 Table write in flight
+     - A header held in stage 6 behind a stalled crossbar has read its entry.
+       A ring write to the same SRAM changes the single-port read data to a
+       valid descriptor of another row, and the header leaves for the wrong
+       device without an error.
+     - high
+     - Stage 6 captures the read data in the cycle after the read, and a table
+       write takes the stage-5 slot while stages 1 to 5 hold one cycle
+       (specification, section 2.2).
+     - ``ring``
+     - open
+   * - DR-9 Decoder update
+     - A decoder rewritten field by field from 2 ways at 1 KB to 3 ways at
+       256 B decodes a header at base + 0x400 as 3 ways at 1 KB in between.
+       Fields read live in stages 2 to 5 mix two settings in one header.
+     - medium
+     - Staging copy with a one-cycle commit, no hit on an uncommitted
+       decoder, fields carried with the header from stage 2 (interface
+       specification, section 5.1).
+     - ``interleave``
+     - open
+   * - DR-10 Stale BIRsp
+     - A host answers a BISnp from before a core reset in the first cycle
+       after it. The tracker entry has been reused for another line, the
+       stale answer completes it, and a host is granted E while another still
+       holds the line.
+     - high
+     - Hosts abandon their BISnp before a core reset alone (interface
+       specification, section 8). BIRsp carries its entry and a line check,
+       and one that matches no live entry is dropped and counted.
+     - ``reset_core``
+     - open
+   * - DR-11 F1 timing
+     - The SRAM clock-to-output with OCV, half select, bypass, tag compare,
+       way select, presence merge, holder OR, action decision and fan-out to
+       F2 add up to about 1,115 ps at SS with RVT cells.
+     - medium
+     - Tracker compare and decode in F0, victim choice beside the compare,
+       action in F2, lanes per half without a half select, LVT and SLVT
+       allowed in F1 (specification, section 3.2).
+     - Placed timing at SS, worst F1 paths in the run record (``runs/``)
+     - open
+   * - DR-12 Clock budget
+     - 360 + 200 ps derated by 5% is 588 ps, 7 ps under the cap, and a 228 ps
+       partition tree breaks it. A trunk along the band leaves about 480 ps
+       unshared between partitions 0 and 3, and the derate takes 48 ps of the
+       100 ps skew.
+     - medium
+     - 565 ps before derating (350 ps top, 200 ps partition), one trunk to a
+       central root with matched branches, skew budgeted with 10% of the
+       unshared latency (specification, section 7).
+     - Flat insertion and skew check on the routed design
+     - open
+   * - DR-13 Die utilization
+     - Four 105 x 115 um partitions and the 16 filter SRAMs take 49.9% of a
+       460 x 230 um die. The cells of the top bring it to 52.8 to 53.7% before
+       taps and clock buffers, with no room for the partitions to widen.
+     - medium
+     - Die of about 470 x 235 um, set again after the first synthesis with
+       room in the row (specification, section 6.2).
+     - Utilization check (``checks/floorplan.py``) on the first placed design
+       of each level
+     - open
+   * - R2-1 Snoop address
+     - The filter names a line by device and device line address. A BISnp
+       with that address reaches a host whose cache is indexed by host
+       address and cannot match it.
+     - high
+     - Reverse-map windows in each partition translate every snoop to the
+       address of the snooped host (interface specification, section 6.3).
+     - ``collide`` with hosts that map shared segments at different addresses
+       and a host model keyed by host address, partition run ``shared``
+     - open
+   * - R2-2 Upgrade from S
+     - A host holding a line in S sends RD_OWN and is granted. A BISnpInv for
+       another host's request reaches it before the data, it answers from S
+       at once, and it then installs the line in E while the other host is
+       granted E as well.
+     - high
+     - Host rule: a host holding S evicts the line and waits for the
+       completion before RD_OWN (interface specification, section 8).
+     - ``filter_messages``, ``collide``
+     - open
+   * - R2-3 Buffer full of reads
+     - Parked reads fill the 12 shared-buffer entries of a port while they
+       wait for a snoop whose answer waits for a writeback of the same host.
+       The writeback finds no free entry, and the port deadlocks.
+     - high
+     - Two entries kept for writebacks, and a RETRY completion for a read or
+       evict that finds no unreserved entry (interface specification, section
+       6.2).
+     - ``filter_messages``, ``evict_set``
+     - open
+   * - R2-4 Evict before snoop
+     - A clean evict overtakes a BISnp to the same host and clears its
+       presence. The next read of the host parks on the tracker entry and
+       waits for the host's answer, which the host holds back until that read
+       has its data, so the read hangs.
+     - high
+     - A clean evict parks on a live tracker entry of its line (interface
+       specification, section 7.4).
+     - ``filter_messages``, ``collide``
+     - open
+   * - R2-5 Busy victim
+     - A miss chooses as victim a way whose line is already being snooped.
+       Its holders are snooped twice, and the line takes a second tracker
+       entry.
+     - medium
+     - Ways whose line is in the tracker are not chosen, and a miss whose four
+       ways are busy is retried (interface specification, section 7.4).
+     - ``filter_lane``, ``evict_set``
+     - open
+   * - R2-6 Early answer
+     - A host snooped on a modified line answers at once and writes the data
+       back afterwards. The read that the answer releases can reach memory
+       before the data.
+     - high
+     - Host rule: write back first and answer after the writeback's
+       completion (interface specification, section 8).
+     - ``filter_messages``, ``collide``
+     - open
