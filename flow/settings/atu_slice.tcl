@@ -1,0 +1,135 @@
+# ============================================================================
+# atu_slice.tcl : top outline, partition row, pin and grid settings
+# ============================================================================
+
+# Lengths in um, times in ps. The die follows from the synthesized area, the
+# partitions at their full outline and the target utilization, as derived
+# in the floorplan description.
+
+# ---------------------------------------------------------------------------
+# Libraries of hardened blocks
+# ---------------------------------------------------------------------------
+
+set block_lefs      {build/atu_port/atu_port.lef}
+set block_libs_slow {build/atu_port/atu_port_ss.lib}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Taps over the large core and the buffers of 1,760 ports weigh more here
+# than in the partition, so the growth allowance is larger.
+set utilization      0.52
+set cell_growth      0.50
+set aspect_ratio     0.50
+set core_margin      1.08
+set fixed_die        {}
+
+set site             asap7sc7p5t
+set site_width       0.054
+set row_height       0.270
+set block_snap       0.048
+set macro_snap       2.160
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Partitions in a row along the north edge, west to east by instance name.
+set partition_master      atu_port
+set partition_north_space 3.0
+set partition_channel     10.0
+set partition_side_space  5.0
+set channel_max           12.0
+
+# Filter SRAMs by lane, each lane's logic between its two SRAM columns.
+set filter_master    fakeregfile_128x64
+set lane_pattern     {g_lane\[(\d+)\]}
+set lane_logic_width 40.0
+set macro_halo       2.16
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     20
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The top's own registers follow the partitions on every chain, so each
+# chain enters them from the last partition's scan output.
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set sync_pattern     {\.stage[12]\M}
+set scan_clocks      {clk {0 1 2 3 4 5 6} ring_clk {7}}
+set scan_entry_pins  {u_port3 scan_out}
+set scan_enable      scan_en
+set scan_enable_cell BUFx4_ASAP7_75t_R
+set scan_enable_bin  12.0
+set scan_band_height 8.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Rules as in the partition, where the span {partition p} is the stretch of
+# edge over or under partition p. Host groups lie over their partition and
+# crossbar groups under it. Clocks, resets and the ring enter at the
+# southwest corner, where the clock spine of the switch arrives.
+set pin_rules {}
+foreach port {0 1 2 3} {
+  lappend pin_rules [list north {M5} [list partition $port] \
+    [list req${port}_* cpl${port}_* bisnp${port}_* birsp${port}_*]]
+  lappend pin_rules [list south {M5} [list partition $port] [list xbar${port}_*]]
+}
+lappend pin_rules {west {M4} {0.0 0.15} {clk ring_clk rst_n ring_rst_n ring_in_* ring_out_*}}
+lappend pin_rules {west {M4} {0.20 0.60} {scan_*}}
+set pin_corner_space 1.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_min_layer  M2
+set route_max_layer  M7
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# M7 straps cross the partitions and join their M6 pins, M8 and M9 form the
+# mesh that the bumps feed.
+set grid_pin_layer   M9
+set rail_width       0.018
+set grid_straps {
+  M5 {width 0.120 spacing 0.072 pitch 5.400  offset 0.300}
+  M6 {width 0.288 spacing 0.096 pitch 5.400  offset 0.513}
+  M7 {width 0.544 spacing 0.192 pitch 10.800 offset 2.000}
+  M8 {width 1.600 spacing 1.200 pitch 21.600 offset 5.000}
+  M9 {width 1.600 spacing 1.200 pitch 21.600 offset 5.000}
+}
+set grid_connects    {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
+set grid_cut_pitch   {M6 {0.078 0.078} M8 {0.114 0.114}}
+set macro_grids {
+  atu_port           {{M6 M7}}
+  fakeregfile_128x64 {{M4 M5}}
+}
+
+# The partition's figure is an estimate until its own power run replaces it.
+set macro_power_mw   {fakeregfile_128x64 3.0 atu_port 36.0}
+set ir_source_type   BUMPS
+set ir_limit_pct     2.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density    0.62
+set util_placed      {48 53}
+set util_routed      {50 54}
