@@ -3,7 +3,7 @@
 // ============================================================================
 
 module atu_port #(
-  parameter int DECODERS = 8
+  parameter int DECODERS = 16
 ) (
   // Clocks and resets
   input  logic         clk,
