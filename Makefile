@@ -1,0 +1,252 @@
+# ============================================================================
+# Makefile : flow of both levels, checks and sign-off
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL   ?= atu_port
+LEVELS  := atu_port atu_slice
+BUILD   ?= build/$(LEVEL)
+TECH    ?= build/tech
+THREADS ?= 4
+CPUS    ?= 0-3
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+DESIGN_JSON := $(if $(filter atu_slice,$(LEVEL)),design.json,designs/$(LEVEL).json)
+RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+FUNC_SDC  := constraints/$(LEVEL).func.sdc
+SHIFT_SDC := constraints/$(LEVEL).shift.sdc
+SDCS      := $(FUNC_SDC) $(SHIFT_SDC)
+
+# Flow scripts that are no stage of their own, sourced by the stages.
+FLOW_HELPERS = $(sort $(filter-out flow/%_floorplan.tcl flow/%_pdn.tcl flow/%_place.tcl flow/%_cts.tcl \
+                 flow/%_route.tcl flow/%_eco.tcl flow/%_views.tcl,$(wildcard flow/*.tcl flow/*.py)))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamp,FILE,INPUTS,WORDS) writes the hash of the inputs' content and
+# the words to FILE, and touches FILE only when the hash changes. A stage
+# depends on its stamp, so it is redone when the content of an input changes,
+# whatever the inputs' dates.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo '$3'; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+.DEFAULT_GOAL := all
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/margins.tcl
+
+$(TECH)/tech.sum: FORCE
+	$(call stamp,$@,flow/tech/make_tech.py flow/tech/layer_rc.tsv,$(FLOW_HOME))
+
+$(TECH_FILES) $(TECH)/tech.mk &: $(TECH)/tech.sum
+	python3 flow/tech/make_tech.py --out $(TECH)
+
+-include $(TECH)/tech.mk
+
+# ----------------------------------------------------------------------------
+# Hardened partition
+# ----------------------------------------------------------------------------
+
+# The top takes the partition's abstract and timing views, written from the
+# partition's latest database.
+views_of = $1/atu_port.lef $1/atu_port_ss.lib $1/atu_port_tt.lib $1/atu_port_ff.lib
+PORT_BUILD := build/atu_port
+
+ifeq ($(LEVEL),atu_slice)
+BLOCK_VIEWS := $(call views_of,$(PORT_BUILD))
+$(BLOCK_VIEWS) &: FORCE
+	$(MAKE) LEVEL=atu_port views
+endif
+
+# Synthesis of the top reads the partition's slow view once there is one.
+SYNTH_BLOCK := $(if $(filter atu_slice,$(LEVEL)),$(wildcard $(PORT_BUILD)/atu_port_ss.lib))
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/1_synth.sum: FORCE $(TECH_FILES)
+	$(call stamp,$@,tools/synth.tcl tools/tools.mk $(RTL) $(FUNC_SDC) $(TECH_FILES) $(SYNTH_BLOCK),$(LEVEL) $(RTL))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+	$(call synthesize)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# $(call stage_rules,STAGE,INPUT) makes STAGE.odb from INPUT by flow/STAGE.tcl.
+define stage_rules
+$(BUILD)/$1.sum: FORCE $(BUILD)/$2 $(TECH_FILES) $(BLOCK_VIEWS)
+	$$(call stamp,$$@,flow/$1.tcl flow/settings/$(LEVEL).tcl $$(FLOW_HELPERS) $(BUILD)/$2 $(SDCS) $(TECH_FILES) $(BLOCK_VIEWS),$(LEVEL))
+
+$(BUILD)/$1.odb: $(BUILD)/$1.sum
+	$$(call route,flow/$1.tcl,$(BUILD)/$1.log)
+endef
+
+$(eval $(call stage_rules,2_floorplan,1_synth.v))
+$(eval $(call stage_rules,3_pdn,2_floorplan.odb))
+$(eval $(call stage_rules,4_place,3_pdn.odb))
+$(eval $(call stage_rules,5_cts,4_place.odb))
+$(eval $(call stage_rules,6_route,5_cts.odb))
+$(eval $(call stage_rules,7_eco,6_route.odb))
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+ifeq ($(LEVEL),atu_port)
+
+# Views come from the furthest stage that has been built, placement at least.
+VIEW_SOURCE := $(or $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_eco,$(BUILD)/$(stage).odb))),$(BUILD)/4_place.odb)
+
+VIEW_ENV := VIEW_DB=$(VIEW_SOURCE) VIEW_SDC=$(BUILD)/8_views.sdc
+
+# Each corner is written in a session of its own, from constraints without
+# the input drivers, which would otherwise count into every arc of the view.
+$(BUILD)/8_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/8_views.sum: FORCE $(VIEW_SOURCE) $(BUILD)/8_views.sdc $(TECH_FILES)
+	$(call stamp,$@,flow/8_views.tcl flow/settings/$(LEVEL).tcl $(FLOW_HELPERS) $(VIEW_SOURCE) $(BUILD)/8_views.sdc $(TECH_FILES),$(VIEW_SOURCE))
+
+$(call views_of,$(BUILD)) &: $(BUILD)/8_views.sum
+	$(call route,flow/8_views.tcl,$(BUILD)/8_views_ss.log,CORNER=ss $(VIEW_ENV))
+	$(call route,flow/8_views.tcl,$(BUILD)/8_views_tt.log,CORNER=tt $(VIEW_ENV))
+	$(call route,flow/8_views.tcl,$(BUILD)/8_views_ff.log,CORNER=ff $(VIEW_ENV))
+
+views: $(call views_of,$(BUILD))
+
+else
+
+views:
+	@echo "views: only the partition has views"; exit 1
+
+endif
+
+# ----------------------------------------------------------------------------
+# Targets of one level
+# ----------------------------------------------------------------------------
+
+.PHONY: all tech synth floorplan pdn place cts route eco views equiv equiv-synth equiv-place \
+        place-check check-floorplan
+
+all:
+	$(MAKE) LEVEL=atu_port place
+	$(MAKE) LEVEL=atu_slice place
+
+tech:      $(TECH_FILES)
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+route:     $(BUILD)/6_route.odb
+eco:       $(BUILD)/7_eco.odb
+
+equiv-synth: $(BUILD)/1_synth.equiv/synth.pass
+equiv-place: $(BUILD)/1_synth.equiv/place.pass
+equiv: equiv-synth $(if $(wildcard $(BUILD)/4_place.odb),equiv-place)
+
+# Placement of the level holds its constraints, macros and supplies.
+place-check: $(BUILD)/4_place.odb
+	$(call route,.ci/place_checks.tcl,$(BUILD)/4_place.checks.log)
+	tail -1 $(BUILD)/4_place.checks.log
+
+check-floorplan: $(BUILD)/4_place.odb
+	$(RUN_ENV) python3 checks/floorplan.py
+
+# ----------------------------------------------------------------------------
+# Checks of both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: bench early model ci signoff $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+# Sign-off groups run on every landing; mutants and coverage join them as
+# the benches mature.
+BENCH_CHECKS ?= lock,design,bench
+
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(PIN) signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/ci/bench/$* -j $(THREADS)
+
+# The partition is judged on its placed layout, the top on its netlist with
+# the partition's views from that layout, so that paths through it count.
+early: $(addprefix early-,$(LEVELS))
+
+early-atu_port:
+	$(MAKE) LEVEL=atu_port place
+	$(PIN) signoff run signoff/atu_port.toml --early build/atu_port/4_place.def --out build/ci/early/atu_port -j $(THREADS)
+
+early-atu_slice:
+	$(MAKE) LEVEL=atu_port views
+	$(MAKE) LEVEL=atu_slice synth
+	$(PIN) signoff run signoff/atu_slice.toml --early build/atu_slice/1_synth.v --out build/ci/early/atu_slice -j $(THREADS)
+
+MODEL_MK := $(wildcard model/murphi/model.mk)
+ifneq ($(MODEL_MK),)
+include $(MODEL_MK)
+else
+model:
+	@echo "model: model/murphi/model.mk is missing"; exit 1
+endif
+
+# What CI runs, one step after another; a step that fails does not stop the
+# others, and the last line counts them.
+CI_STEPS := bench-atu_port bench-atu_slice \
+            LEVEL=atu_port,place-check LEVEL=atu_port,equiv-place \
+            early-atu_port early-atu_slice LEVEL=atu_port,check-floorplan
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  words=$${step//,/ }; log=build/ci/$${step//[=,]/_}.log; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$words > $$log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step ($$((SECONDS - start)) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step ($$((SECONDS - start)) s), last lines of $$log:"; tail -15 $$log | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+	$(MAKE) LEVEL=atu_port eco views
+	$(PIN) signoff run signoff/atu_port.toml -j $(THREADS)
+	$(MAKE) LEVEL=atu_slice eco
+	$(PIN) signoff run signoff/atu_slice.toml -j $(THREADS)

@@ -1,0 +1,44 @@
+# atu_port.limits.toml: port partition targets from the specification
+
+kind = "block"
+kit  = "asap7"
+
+# twice the planned 25,000 cells
+cells = 50000
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------------------
+# Power and routing
+# ---------------------------------------------------------------------------
+
+# 1.0% of the 3% per rail; the top level takes the other 2.0%
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"

@@ -1,0 +1,142 @@
+# ============================================================================
+# atu_port.toml : sign-off configuration of the port partition
+# ============================================================================
+
+include  = "signoff/atu_port.limits.toml"
+design   = "designs/atu_port.json"
+patience = 2
+
+# The final layout; -D layout=build/atu_port/4_place runs a check on an earlier one.
+[vars]
+layout = "build/atu_port/7_eco"
+
+[files]
+synth = "build/atu_port/1_synth.v"
+def   = "$layout.def"
+gds   = "build/atu_port/atu_port.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/atu_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/atu_port.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Host side, north edge: the top adds only the wire across its 3 um margin
+# and a port buffer to its own 450 ps.
+[[timing.port]]
+name      = ["req*", "cpl*", "bisnp*", "birsp*"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+# Crossbar, south edge: the top adds about 200 um of wire, its repeaters and
+# a port buffer to its own 550 ps.
+[[timing.port]]
+name      = ["xbar*"]
+input_ns  = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+# Filter channels: registered on both sides, so each side keeps half of the
+# 1.0 ns cycle.
+[[timing.port]]
+name      = ["sf_*"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+# Register ring: the top's 4.0 ns and up to 0.5 ns of wire between the
+# southwest corner and the partition's pins.
+[[timing.port]]
+name      = ["ring_in*", "ring_out*"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Scan chains: chain 7 is on ring_clk and takes the ring's budget in func.
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Every input is driven by an x4 buffer of the base threshold voltage, and
+# every output drives 5 fF, as at the top.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after the first placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["*.stage1", "*.stage2"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in its own domain"
+
+# The synchronizer asserts its output asynchronously, and the registers take
+# that output as a synchronous reset. The reset stays low for at least four
+# ring_clk cycles, so a register that samples the falling edge late is reset
+# at the next clock edge, and the release is synchronous.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion of the synchronized reset, taken as a synchronous reset for at least four ring_clk cycles"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode scan_mode passes the reset pins straight through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_link.request", "u_ring_node.u_access.ack", "u_core_reset.stage2"]
+reason = "ring request, its acknowledge and the core domain's reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_link.access_write", "u_ring_node.u_link.access_addr", "u_ring_node.u_link.access_wdata",
+          "u_ring_node.u_access.core_rdata", "u_ring_node.u_access.core_status"]
+reason = "access and answer fields held stable by the ring handshake and taken only after the synchronized request or acknowledge"

@@ -1,0 +1,78 @@
+# atu_slice.limits.toml: top-level targets from the specification
+
+kind = "block"
+kit  = "asap7"
+
+# twice the planned 16,000 cells of the top's own logic
+cells = 32000
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# host side, north edge
+[[timing.port]]
+name      = ["req*", "cpl*", "bisnp*", "birsp*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# crossbar, south edge
+[[timing.port]]
+name      = ["xbar*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+# register ring, southwest corner
+[[timing.port]]
+name      = ["ring_in*", "ring_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
+# Power and routing
+# ---------------------------------------------------------------------------
+
+# 2.0% of the 3% per rail; each partition takes the other 1.0%
+[limits]
+ir_drop_pct = 2.0
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ---------------------------------------------------------------------------
+# Throughput
+# ---------------------------------------------------------------------------
+
+# four translations per cycle, two of them shared, on the sustained workload
+[[goal]]
+figure = "bench_translations_per_cycle"
+min    = 3.96
