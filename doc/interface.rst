@@ -189,9 +189,10 @@ sf_snp_msg     bisnp_msg      Meaning
 [14:7]         [14:7]         Line check (section 7.1)
 [23:15]        --             Device
 [69:24]        --             DLA
---             [15]           0
+--             [15]           Parity: XOR of bits [14:0]
 --             [61:16]        hpa[51:6] of the line in the snooped host's map
---             [63:62]        0
+--             [62]           Parity: XOR of bits [38:16]
+--             [63]           Parity: XOR of bits [61:39]
 =============  =============  ====================================================
 
 BISnpInv asks the host to drop the line. BISnpData asks it to keep at most a

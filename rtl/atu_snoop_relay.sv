@@ -369,7 +369,8 @@ module atu_snoop_relay
 
   logic [51:6] hpa;
   logic        bisnp_out_valid;
-  logic [60:0] bisnp_out;
+  logic [63:0] bisnp_out;
+  logic [2:0]  bisnp_parity;
 
   // hpa = (base << 28) + restored, modulo 2^52
   assign hpa[27:6]  = e_restored[27:6];
@@ -378,14 +379,19 @@ module atu_snoop_relay
   assign stall   = e_valid & (e_local ? ~local_in_ready : ~bisnp_in_ready);
   assign advance = ~stall;
 
+  // Message parity, even over each field group
+  assign bisnp_parity[0] = ^e_tag;
+  assign bisnp_parity[1] = ^hpa[28:6];
+  assign bisnp_parity[2] = ^hpa[51:29];
+
   // Snoops to the host in arrival order
   atu_skid_buffer #(
-    .WIDTH (61)
+    .WIDTH (64)
   ) u_bisnp (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (advance & e_valid & ~e_local),
-    .in_data   ({hpa, e_tag}),
+    .in_data   ({bisnp_parity[2:1], hpa, bisnp_parity[0], e_tag}),
     .in_ready  (bisnp_in_ready),
     .out_valid (bisnp_out_valid),
     .out_data  (bisnp_out),
@@ -393,7 +399,7 @@ module atu_snoop_relay
   );
 
   assign bisnp_valid = bisnp_out_valid;
-  assign bisnp_msg   = {2'b00, bisnp_out[60:15], 1'b0, bisnp_out[14:0]};
+  assign bisnp_msg   = bisnp_out;
 
   // ---------------------------------------------------------------------------
   // Responses
