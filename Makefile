@@ -34,7 +34,8 @@ SDCS      := $(FUNC_SDC) $(SHIFT_SDC)
 
 # Flow scripts that are no stage of their own, sourced by the stages.
 FLOW_HELPERS = $(sort $(filter-out flow/%_floorplan.tcl flow/%_pdn.tcl flow/%_place.tcl flow/%_cts.tcl \
-                 flow/%_route.tcl flow/%_eco.tcl flow/%_views.tcl,$(wildcard flow/*.tcl flow/*.py)))
+                 flow/%_route.tcl flow/%_finish.tcl flow/%_eco.tcl flow/%_views.tcl flow/gds.py \
+                 flow/picture.tcl,$(wildcard flow/*.tcl flow/*.py)))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -103,13 +104,14 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# $(call stage_rules,STAGE,INPUT) makes STAGE.odb from INPUT by flow/STAGE.tcl.
+# $(call stage_rules,STAGE,INPUT[,RESULT]) makes RESULT.odb (STAGE.odb if no
+# RESULT is given) from INPUT by flow/STAGE.tcl.
 define stage_rules
-$(BUILD)/$1.sum: FORCE $(BUILD)/$2 $(TECH_FILES) $(BLOCK_VIEWS)
+$(BUILD)/$(or $3,$1).sum: FORCE $(BUILD)/$2 $(TECH_FILES) $(BLOCK_VIEWS)
 	$$(call stamp,$$@,flow/$1.tcl flow/settings/$(LEVEL).tcl $$(FLOW_HELPERS) $(BUILD)/$2 $(SDCS) $(TECH_FILES) $(BLOCK_VIEWS),$(LEVEL))
 
-$(BUILD)/$1.odb: $(BUILD)/$1.sum
-	$$(call route,flow/$1.tcl,$(BUILD)/$1.log)
+$(BUILD)/$(or $3,$1).odb: $(BUILD)/$(or $3,$1).sum
+	$$(call route,flow/$1.tcl,$(BUILD)/$(or $3,$1).log)
 endef
 
 $(eval $(call stage_rules,2_floorplan,1_synth.v))
@@ -117,7 +119,31 @@ $(eval $(call stage_rules,3_pdn,2_floorplan.odb))
 $(eval $(call stage_rules,4_place,3_pdn.odb))
 $(eval $(call stage_rules,5_cts,4_place.odb))
 $(eval $(call stage_rules,6_route,5_cts.odb))
-$(eval $(call stage_rules,7_eco,6_route.odb))
+$(eval $(call stage_rules,7_finish,6_route.odb,7_final))
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+
+PYTHON ?= python3
+
+# The top merges the partition's GDS as a block.
+BLOCK_GDS := $(if $(filter atu_slice,$(LEVEL)),$(PORT_BUILD)/7_final.gds)
+
+ifeq ($(LEVEL),atu_slice)
+$(BLOCK_GDS): FORCE
+	$(MAKE) LEVEL=atu_port gds
+endif
+
+$(BUILD)/7_final.gds.sum: FORCE $(BUILD)/7_final.odb $(BLOCK_GDS)
+	$(call stamp,$@,flow/gds.py flow/settings/$(LEVEL).tcl $(BUILD)/7_final.def $(TECH_FILES) $(BLOCK_GDS),$(LEVEL))
+
+$(BUILD)/7_final.gds: $(BUILD)/7_final.gds.sum
+	$(RUN_ENV) $(PYTHON) flow/gds.py > $(BUILD)/7_final.gds.log 2>&1 || { tail -20 $(BUILD)/7_final.gds.log; exit 1; }
+
+$(BUILD)/7_final.png: $(BUILD)/7_final.odb flow/picture.tcl
+	$(RUN_ENV) STAGE=7_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	  > $(BUILD)/7_final.picture.log 2>&1 || { tail -20 $(BUILD)/7_final.picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -126,7 +152,7 @@ $(eval $(call stage_rules,7_eco,6_route.odb))
 ifeq ($(LEVEL),atu_port)
 
 # Views come from the furthest stage that has been built, placement at least.
-VIEW_SOURCE := $(or $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_eco,$(BUILD)/$(stage).odb))),$(BUILD)/4_place.odb)
+VIEW_SOURCE := $(or $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_final,$(BUILD)/$(stage).odb))),$(BUILD)/4_place.odb)
 
 VIEW_ENV := VIEW_DB=$(VIEW_SOURCE) VIEW_SDC=$(BUILD)/8_views.sdc
 
@@ -157,8 +183,8 @@ endif
 # Targets of one level
 # ----------------------------------------------------------------------------
 
-.PHONY: all tech synth floorplan pdn place cts route eco views equiv equiv-synth equiv-place \
-        place-check check-floorplan
+.PHONY: all tech synth floorplan pdn place cts route finish gds picture views equiv equiv-synth \
+        equiv-place place-check check-floorplan
 
 all:
 	$(MAKE) LEVEL=atu_port place
@@ -171,7 +197,9 @@ pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
-eco:       $(BUILD)/7_eco.odb
+finish:    $(BUILD)/7_final.odb
+gds:       $(BUILD)/7_final.gds
+picture:   $(BUILD)/7_final.png
 
 equiv-synth: $(BUILD)/1_synth.equiv/synth.pass
 equiv-place: $(BUILD)/1_synth.equiv/place.pass
@@ -246,7 +274,8 @@ ci:
 # ----------------------------------------------------------------------------
 
 signoff:
-	$(MAKE) LEVEL=atu_port eco views
+	$(MAKE) LEVEL=atu_port gds
+	$(MAKE) LEVEL=atu_port views
 	$(PIN) signoff run signoff/atu_port.toml -j $(THREADS)
-	$(MAKE) LEVEL=atu_slice eco
+	$(MAKE) LEVEL=atu_slice gds
 	$(PIN) signoff run signoff/atu_slice.toml -j $(THREADS)

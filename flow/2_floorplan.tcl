@@ -259,9 +259,31 @@ dict for {rule_index names} $placed_rule {
     set begin $pin_corner_space
     set end [expr {$length - $pin_corner_space}]
   } elseif {[lindex $span 0] eq "partition"} {
-    set box [[$block findInst [lindex $partitions [lindex $span 1]]] getBBox]
+    set partition [$block findInst [lindex $partitions [lindex $span 1]]]
+    set box [$partition getBBox]
     set begin [expr {[$box xMin] / double($dbu)}]
     set end [expr {[$box xMax] / double($dbu)}]
+
+    # A port wired to one partition pin alone stands straight over or under
+    # that pin, so that the wire between them needs no track along the edge.
+    set free {}
+    foreach name $names {
+      set net [[$block findBTerm $name] getNet]
+      set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+      if {[llength $iterms] != 1 || [[lindex $iterms 0] getInst] ne $partition} {
+        lappend free $name
+        continue
+      }
+      set pin_box [[lindex $iterms 0] getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      set y [expr {$edge eq "north" ? $die_height : 0.0}]
+      place_pin -pin_name $name -layer [lindex $layers 0] -location [list $x $y] -force_to_die_boundary
+    }
+    puts "floorplan: [expr {[llength $names] - [llength $free]}] pins in line with [$partition getName]"
+    set names $free
+    if {[llength $names] == 0} {
+      continue
+    }
   } else {
     set begin [expr {max($pin_corner_space, [lindex $span 0] * $length)}]
     set end [expr {min($length - $pin_corner_space, [lindex $span 1] * $length)}]

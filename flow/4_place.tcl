@@ -36,13 +36,67 @@ global_placement -density $place_density
 scan_stitch $build/4_place.chains
 scan_enable_tree
 
+# The functional constraints hold scan_en constant, so timing sees no slew on
+# the enable tree, and the repairs would shrink it below what shifting
+# needs. The tree is kept as built.
+set_dont_touch [get_nets $scan_enable]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 # ---------------------------------------------------------------------------
 # Buffering and repair
 # ---------------------------------------------------------------------------
 
+# A port wired to partition pins alone keeps no buffer of its own. The
+# partition buffers its own ports, and the top has no rows along its north
+# edge, so such a buffer would stand far from both pins.
+set block [ord::get_db_block]
+set feedthroughs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set to_blocks 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set to_blocks 0
+    }
+  }
+  if {$to_blocks} {
+    lappend feedthroughs [$bterm getName]
+  }
+}
+
 buffer_ports -inputs -outputs
+
+set port_buffers {}
+foreach name $feedthroughs {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+puts "place: [llength $feedthroughs] ports wired to partition pins alone, [llength $port_buffers] port buffers taken out"
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+}
+
+# Every other port keeps a buffer of its own. The repairs after the clock
+# tree otherwise move loads ahead of it, as they did with the reset
+# synchronizers behind ring_rst_n.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {[get_name $port] ni $feedthroughs} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -30,9 +30,12 @@ source $rc_tcl
 # ---------------------------------------------------------------------------
 
 # Each corner is written in a session of its own, so that the view carries
-# only this corner's delays.
+# only this corner's delays. The timer takes the extraction through a SPEF
+# file.
 if {[design_is_routed]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/8_views_$corner.spef
+  read_spef $build/8_views_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -8,12 +8,12 @@ patience = 2
 
 # The final layout; -D layout=build/atu_port/4_place runs a check on an earlier one.
 [vars]
-layout = "build/atu_port/7_eco"
+layout = "build/atu_port/7_final"
 
 [files]
 synth = "build/atu_port/1_synth.v"
 def   = "$layout.def"
-gds   = "build/atu_port/atu_port.gds"
+gds   = "build/atu_port/7_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -8,12 +8,12 @@ patience = 2
 
 # The final layout; -D layout=build/atu_slice/4_place runs a check on an earlier one.
 [vars]
-layout = "build/atu_slice/7_eco"
+layout = "build/atu_slice/7_final"
 
 [files]
 synth = "build/atu_slice/1_synth.v"
 def   = "$layout.def"
-gds   = "build/atu_slice/atu_slice.gds"
+gds   = "build/atu_slice/7_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -42,7 +42,7 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "atu_port"
 lef  = "build/atu_port/atu_port.lef"
-gds  = "build/atu_port/atu_port.gds"
+gds  = "build/atu_port/7_final.gds"
 lib  = { slow = "build/atu_port/atu_port_ss.lib", typical = "build/atu_port/atu_port_tt.lib", fast = "build/atu_port/atu_port_ff.lib" }
 
 # ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@
 
 set block_lefs      {build/atu_port/atu_port.lef}
 set block_libs_slow {build/atu_port/atu_port_ss.lib}
+set block_libs_fast {build/atu_port/atu_port_ff.lib}
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -69,9 +70,12 @@ set scan_map {
 set sync_pattern     {\.stage[12]\M}
 set scan_clocks      {clk {0 1 2 3 4 5 6} ring_clk {7}}
 set scan_entry_pins  {u_port3 scan_out}
+# Timing holds scan_en constant in the functional mode and sees no slew on
+# the enable tree, so the tree is sized here and kept as built. An x4
+# buffer for the SE pins of each 6 um square stays within the slew limit.
 set scan_enable      scan_en
 set scan_enable_cell BUFx4_ASAP7_75t_R
-set scan_enable_bin  12.0
+set scan_enable_bin  6.0
 set scan_band_height 8.0
 
 # ---------------------------------------------------------------------------
@@ -98,6 +102,11 @@ set pin_corner_space 1.0
 
 set route_min_layer  M2
 set route_max_layer  M7
+
+# Global routing capacity held back by layer, and the largest miss in ps at
+# which detailed routing still starts.
+set route_adjustments {}
+set route_slack_limit 20
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -133,3 +142,38 @@ set ir_limit_pct     2.0
 set place_density    0.62
 set util_placed      {48 53}
 set util_routed      {50 54}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set sram_masters           {fakeregfile_128x64}
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew         40
+set clock_cluster_size     30
+set clock_cluster_diameter 20
+# Hold is repaired to 8 ps over the constraints on estimated wires, and to
+# 0 on extracted wires.
+set hold_margin            8
+set hold_margin_routed     0
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+# Fillers of every threshold voltage, since each has an implant of its own
+set fill_masters {
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+set physical_only [concat TAPCELL_ASAP7_75t_R $fill_masters]
+
+# Layouts merged into the GDS, the partition's last. The SRAMs have none.
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set block_gds       {build/atu_port/7_final.gds}
+set gds_allow_empty {fakeram_.* fakeregfile_.*}
