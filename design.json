@@ -74,7 +74,9 @@
       "tb/atu_slice_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=interleave",
