@@ -281,8 +281,9 @@ gives UNCORRECTABLE.
 ---------------------
 
 A header to a private segment is sent on ``xbar`` no more than 10 cycles
-after it was accepted on ``req``, when ``xbar_ready`` stays high and no
-granted shared header is older than the aging limit. Headers leave a port in
+after it was accepted on ``req``, when ``xbar_ready`` stays high, no
+granted shared header is older than the aging limit, and no WRITEBACK
+ahead of it waits at the shared buffer for a free entry (section 6.2). Headers leave a port in
 the order in which they were accepted, except that shared headers leave when
 the filter grants them (section 6). Each accepted header gives exactly one
 crossbar header or one completion. Completions leave in acceptance order.

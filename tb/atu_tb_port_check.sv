@@ -23,6 +23,8 @@ module atu_tb_port_check
 );
 
   localparam int LATENCY_LIMIT = 10;
+  localparam int BUFFER_ENTRIES = 12;
+  localparam int WRITEBACK_HOLD = 16;
   localparam int LOOK_BACK     = 12;
   localparam int RECORDS       = 64;
 
@@ -66,6 +68,7 @@ module atu_tb_port_check
 
     longint cycle;
     longint last_block;
+    longint writeback_hold;
     int     next_seq;
     int     last_private_seq;
     int     last_cpl_seq;
@@ -87,6 +90,7 @@ module atu_tb_port_check
     function new();
       cycle            = 0;
       last_block       = 0;
+      writeback_hold   = 0;
       next_seq         = 0;
       last_private_seq = -1;
       last_cpl_seq     = -1;
@@ -180,6 +184,12 @@ module atu_tb_port_check
       accepted_count++;
       if (entry.shared) begin
         shared_pending++;
+      end
+
+      // A writeback with every buffer entry taken by older shared headers may
+      // wait at stage 8 and hold the headers behind it (contention).
+      if (entry.shared && in_req_hdr[55:52] == 4'(OP_WRITEBACK) && entry.occupancy >= BUFFER_ENTRIES) begin
+        writeback_hold = cycle + WRITEBACK_HOLD;
       end
       pending[tag] = entry;
       if (now.kind == RESULT_XBAR && next.kind == RESULT_XBAR) begin
@@ -363,7 +373,7 @@ module atu_tb_port_check
       end
       tag    = 16'(order_tag[0]);
       waited = cycle - pending[tag].accepted;
-      if (last_block < pending[tag].accepted - LOOK_BACK) begin
+      if (last_block < pending[tag].accepted - LOOK_BACK && writeback_hold < pending[tag].accepted - LOOK_BACK) begin
         if (pending[tag].seq != last_checked) begin
           last_checked = pending[tag].seq;
           latency_checked++;
