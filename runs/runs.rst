@@ -1,0 +1,31 @@
+.. ==========================================================================
+.. runs.rst : table of layout runs
+.. ==========================================================================
+
+===========
+Layout runs
+===========
+
+1 Table
+=======
+
+Each row below is one run of the flow that decided something. Slack is at
+the SS corner (setup) and the FF corner (hold), in ps. Figures marked "sign-off"
+come from the sign-off command's report of that run, the others from the
+flow's own reports. Area is standard-cell area without fill. Records of
+the runs are in the files named in the last column.
+
+=====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
+Run    Level      Stage reached    WNS       TNS     Hold    Overflow  DRC    Area     Util.   Record
+                                                                               (um2)    (%)
+=====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
+P1     atu_port   placement        +97.7     0       --      --        --     7,305    51.0    port_first_place.rst
+P2     atu_port   detailed route   --        --      --      0         2      --       --      port_first_route.rst
+P3     atu_port   GDS, sign-off    +41.3     0       +7.9    0         0      --       53.0    port_first_route.rst
+P4     atu_port   detailed route   --        --      --      0         --     --       57.0    port_outline.rst
+P5     atu_port   GDS, sign-off    +54.2     0       +12.4   0         0      5,410    54.2    port_outline.rst
+T1     atu_slice  global route     -220      --      --      >0        --     --       51.0    top_global_route.rst
+=====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
+
+P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
+``sizing.rst``. P5 is the current partition (16 decoders).
