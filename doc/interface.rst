@@ -310,7 +310,8 @@ wait for. A RD_SHARED, RD_OWN or EVICT header that finds two or fewer free
 entries is answered with a RETRY completion and is not sent to the filter.
 The request channel therefore never waits on the filter for a read. A
 WRITEBACK waits at the buffer for any free entry, which the filter frees in
-bounded time because writebacks are never parked.
+bounded time because writebacks are never parked, as long as the filter
+keeps answering.
 
 6.3 Snoop relay and reverse map
 -------------------------------

@@ -24,7 +24,6 @@ module atu_tb_port_check
 
   localparam int LATENCY_LIMIT = 10;
   localparam int BUFFER_ENTRIES = 12;
-  localparam int WRITEBACK_HOLD = 16;
   localparam int LOOK_BACK     = 12;
   localparam int RECORDS       = 64;
 
@@ -69,6 +68,8 @@ module atu_tb_port_check
     longint cycle;
     longint last_block;
     longint writeback_hold;
+    bit     writeback_waiting;
+    logic [15:0] writeback_tag;
     int     next_seq;
     int     last_private_seq;
     int     last_cpl_seq;
@@ -91,6 +92,8 @@ module atu_tb_port_check
       cycle            = 0;
       last_block       = 0;
       writeback_hold   = 0;
+      writeback_waiting = 0;
+      writeback_tag    = '0;
       next_seq         = 0;
       last_private_seq = -1;
       last_cpl_seq     = -1;
@@ -124,6 +127,7 @@ module atu_tb_port_check
       last_private_seq = next_seq - 1;
       last_cpl_seq     = next_seq - 1;
       shared_pending   = 0;
+      writeback_waiting = 0;
     endfunction
 
     // The first edge after the reset pin falls is allowed, because the
@@ -187,9 +191,11 @@ module atu_tb_port_check
       end
 
       // A writeback with every buffer entry taken by older shared headers may
-      // wait at stage 8 and hold the headers behind it (contention).
+      // wait at stage 8 and hold the headers behind it (contention) until it
+      // is parked, so the exemption lasts until it leaves.
       if (entry.shared && in_req_hdr[55:52] == 4'(OP_WRITEBACK) && entry.occupancy >= BUFFER_ENTRIES) begin
-        writeback_hold = cycle + WRITEBACK_HOLD;
+        writeback_waiting = 1;
+        writeback_tag     = tag;
       end
       pending[tag] = entry;
       if (now.kind == RESULT_XBAR && next.kind == RESULT_XBAR) begin
@@ -295,6 +301,10 @@ module atu_tb_port_check
       end
       entry = pending[tag];
       xbar_count++;
+      if (writeback_waiting && tag == writeback_tag) begin
+        writeback_waiting = 0;
+        writeback_hold    = cycle;
+      end
       if (!match(entry, RESULT_XBAR, in_xbar_hdr, private, expected)) begin
         fail($sformatf("%s: request %h gave crossbar header %h, expected %s %h", name(), entry.header, in_xbar_hdr,
                        expected.kind == RESULT_CPL ? "completion" : "header", expected.word));
@@ -373,7 +383,7 @@ module atu_tb_port_check
       end
       tag    = 16'(order_tag[0]);
       waited = cycle - pending[tag].accepted;
-      if (last_block < pending[tag].accepted - LOOK_BACK && writeback_hold < pending[tag].accepted - LOOK_BACK) begin
+      if (last_block < pending[tag].accepted - LOOK_BACK && writeback_hold < pending[tag].accepted - LOOK_BACK && !writeback_waiting) begin
         if (pending[tag].seq != last_checked) begin
           last_checked = pending[tag].seq;
           latency_checked++;
