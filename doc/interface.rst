@@ -447,12 +447,20 @@ hosts that do.
 - A host that holds a line in S and wants it exclusive first evicts it and
   waits for the evict's completion, then sends RD_OWN.
 - A host snooped on a modified line first sends a WRITEBACK and answers the
-  BISnp only after that writeback completes.
+  BISnp only after that writeback completes. A host that already has a
+  WRITEBACK outstanding for the line likewise answers only after it
+  completes.
 - A host answers every other BISnp at once from its cache state, except that
   with a read outstanding for a line that it does not yet hold, it answers
   after that read's data arrives.
-- Before a core reset alone the hosts write back and drop their shared lines
-  and abandon outstanding BISnps, because the reset clears the filter.
+- Before a core reset alone the hosts finish their shared requests, write
+  back and drop their shared lines and abandon outstanding BISnps, because
+  the reset clears the filter. At the reset they also withdraw any BIRsp
+  not yet transferred, as an exception to the rule of section 1, because
+  a held BIRsp could match a reused tracker entry of the same line.
+
+The protocol models and the decisions that they settled are described in
+the protocol model document.
 
 9 Register ring
 ===============
