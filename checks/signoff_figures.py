@@ -1,0 +1,19 @@
+# ============================================================================
+# signoff_figures.py : figures of a sign-off report and its inputs
+# ============================================================================
+
+import hashlib
+import json
+from pathlib import Path
+
+
+# Returns the report's figures and the inputs that have changed on disk
+# since it was run, so that a comparison can say whether it still holds.
+def read_signoff(report):
+    data = json.loads(Path(report).read_text())
+    changed = []
+    for name, digest in sorted(data.get("inputs", {}).items()):
+        path = Path(name)
+        if not path.exists() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
+            changed.append(name)
+    return data.get("figures", {}), changed
