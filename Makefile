@@ -76,7 +76,8 @@ $(TECH_FILES) $(TECH)/tech.mk &: $(TECH)/tech.sum
 
 # The top takes the partition's abstract and timing views, written from the
 # partition's latest database.
-views_of = $1/atu_port.lef $1/atu_port_ss.lib $1/atu_port_tt.lib $1/atu_port_ff.lib
+views_of = $1/atu_port.lef $1/atu_port_ss.lib $1/atu_port_tt.lib $1/atu_port_ff.lib \
+           $1/atu_port_ss.insertion $1/atu_port_tt.insertion $1/atu_port_ff.insertion
 PORT_BUILD := build/atu_port
 
 ifeq ($(LEVEL),atu_slice)
@@ -187,8 +188,8 @@ endif
         equiv-place place-check check-floorplan
 
 all:
-	$(MAKE) LEVEL=atu_port place
-	$(MAKE) LEVEL=atu_slice place
+	$(MAKE) LEVEL=atu_port gds views
+	$(MAKE) LEVEL=atu_slice gds picture
 
 tech:      $(TECH_FILES)
 synth:     $(BUILD)/1_synth.v
@@ -273,9 +274,118 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+.PHONY: signoff-quick signoff-full
+
+# The timing groups alone serve between layouts. The whole run of the top is
+# heavy (about 36 GB), so it runs alone, after the partition's own, which
+# its check of the levels reads.
+SIGNOFF_OUT   = build/signoff_$(subst atu_,,$(LEVEL))
+SIGNOFF_QUICK = slack,electrical,clocks
+
+signoff-quick:
+	$(MAKE) LEVEL=$(LEVEL) gds
+	$(PIN) signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_QUICK) --out $(SIGNOFF_OUT)_quick -j $(THREADS)
+
+signoff-full:
+	$(MAKE) LEVEL=$(LEVEL) gds
+	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)_full -j $(THREADS)
+
 signoff:
-	$(MAKE) LEVEL=atu_port gds
 	$(MAKE) LEVEL=atu_port views
-	$(PIN) signoff run signoff/atu_port.toml -j $(THREADS)
-	$(MAKE) LEVEL=atu_slice gds
-	$(PIN) signoff run signoff/atu_slice.toml -j $(THREADS)
+	$(MAKE) LEVEL=atu_port signoff-full
+	$(MAKE) LEVEL=atu_slice signoff-full
+
+# ----------------------------------------------------------------------------
+# Checks that sign-off leaves out
+# ----------------------------------------------------------------------------
+
+# Each check of one level is TARGET-LEVEL. The flat checks judge the top with
+# every partition copy in place.
+CHECK_TARGETS := clock-check flat-timing scan-shift four-state correlation
+
+.PHONY: $(CHECK_TARGETS) $(foreach check,$(CHECK_TARGETS),$(addprefix $(check)-,$(LEVELS)))
+
+clock-check: clock-check-atu_slice
+flat-timing: flat-timing-atu_slice
+scan-shift:  $(addprefix scan-shift-,$(LEVELS))
+four-state:  $(addprefix four-state-,$(LEVELS))
+correlation: $(addprefix correlation-,$(LEVELS))
+
+CHECKS      := build/checks
+SCENES      := func,ss func,ff shift,ss shift,ff
+STA         := TECH=$(TECH) $(PIN) timeout 3600 sta -no_splash -threads $(THREADS) -exit
+CELL_MODELS := $(foreach flavour,R L SL,$(CHECKS)/cells/asap7_$(flavour).v)
+
+# The sign-off runs whose figures the checks compare against
+SIGNOFF_REPORT_atu_port  ?= build/signoff_port_full/report.json
+SIGNOFF_REPORT_atu_slice ?= build/signoff_slice_full/report.json
+
+# Flat insertion delay, skew and clock slew, one timer session a scene
+$(addprefix clock-check-,$(LEVELS)): clock-check-%: $(TECH_FILES)
+	@mkdir -p $(CHECKS)/$*
+	@status=0; for scene in $(SCENES); do \
+	  mode=$${scene%,*}; corner=$${scene#*,}; log=$(CHECKS)/$*/clock_tree_$${mode}_$${corner}.log; \
+	  LEVEL=$* MODE=$$mode CORNER=$$corner $(STA) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(clock_tree:|  )' $$log || tail -5 $$log; \
+	done; exit $$status
+
+# Flat setup and hold in every scene, beside the level's sign-off figures
+FLAT_RESULTS := $(foreach level,$(LEVELS),$(foreach scene,func_ss func_ff shift_ss shift_ff,$(CHECKS)/$(level)/flat_$(scene).txt))
+
+$(FLAT_RESULTS): FORCE $(TECH_FILES)
+	@mkdir -p $(@D)
+	@scene=$(basename $(@F)); scene=$${scene#flat_}; \
+	LEVEL=$(notdir $(@D)) MODE=$${scene%_*} CORNER=$${scene#*_} RESULT=$@ $(STA) checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
+	  || { grep '^flat_timing:' $(@:.txt=.log) || tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+	@grep '^flat_timing: [a-z]* [a-z]* setup' $(@:.txt=.log)
+
+$(addprefix flat-timing-,$(LEVELS)): flat-timing-%: \
+    $(CHECKS)/%/flat_func_ss.txt $(CHECKS)/%/flat_func_ff.txt $(CHECKS)/%/flat_shift_ss.txt $(CHECKS)/%/flat_shift_ff.txt
+	python3 checks/flat_summary.py --results $(CHECKS)/$* --signoff $(SIGNOFF_REPORT_$*) \
+	  --out $(CHECKS)/$*/flat_timing.txt
+
+# Cell models of every threshold voltage, renamed copies of the kit's RVT
+# models, for the simulations of routed netlists
+$(CHECKS)/cells/asap7_%.v: $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_TT_*.v)
+	@mkdir -p $(@D)
+	sed -e 's/^\(module [A-Za-z0-9_]*_ASAP7_75t_\)R\b/\1$*/' $^ > $@
+
+# Shift of a pattern through every chain of the routed netlist
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/$*
+	python3 checks/scan_chains.py --level $* --cells $(CELL_MODELS) \
+	  --include $(CHECKS)/$*/scan_shift.svh --filelist $(CHECKS)/$*/scan_shift.f
+	$(call simulate,$(CHECKS)/$*/scan_shift.f,scan_shift_tb,$(CHECKS)/$*/scan_shift.log)
+	@grep '^scan_shift:' $(CHECKS)/$*/scan_shift.log
+	@grep -q '^scan_shift: PASS' $(CHECKS)/$*/scan_shift.log
+
+# Control outputs after a minimum reset from an all-X start
+$(addprefix four-state-,$(LEVELS)): four-state-%: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/$*
+	python3 checks/four_state.py --level $* --cells $(CELL_MODELS) \
+	  --include $(CHECKS)/$*/four_state.svh --filelist $(CHECKS)/$*/four_state.f
+	$(call simulate,$(CHECKS)/$*/four_state.f,four_state_tb,$(CHECKS)/$*/four_state.log)
+	@grep '^four_state:' $(CHECKS)/$*/four_state.log
+	@grep -q '^four_state: PASS' $(CHECKS)/$*/four_state.log
+
+# Wire values, global-route slack and stage slack against extraction and
+# sign-off. Every part runs, and the tables say which parts fail.
+CORRELATION_STAGES := synth floorplan place cts route
+
+$(addprefix correlation-,$(LEVELS)): correlation-%: $(TECH_FILES)
+	@mkdir -p $(CHECKS)/$*
+	@rm -f $(CHECKS)/$*/layer_rc.txt $(CHECKS)/$*/endpoints.txt $(CHECKS)/$*/stage_*.txt
+	@LEVEL=$* BUILD=build/$* TECH=$(TECH) RESULT=$(CHECKS)/$*/layer_rc.txt $(PIN) timeout 3600 \
+	  openroad -threads $(THREADS) -exit checks/correlation_rc.tcl > $(CHECKS)/$*/layer_rc.log 2>&1 \
+	  || grep '^correlation:' $(CHECKS)/$*/layer_rc.log || tail -5 $(CHECKS)/$*/layer_rc.log
+	@for stage in $(CORRELATION_STAGES); do \
+	  $(MAKE) --no-print-directory correlation-stage LEVEL=$* STAGE=$$stage || true; \
+	done
+	python3 checks/correlation.py --level $* --results $(CHECKS)/$* --margins $(TECH)/margins.tcl \
+	  --signoff $(SIGNOFF_REPORT_$*) --out $(CHECKS)/$*/correlation.txt
+
+.PHONY: correlation-stage
+correlation-stage:
+	$(call route,checks/correlation.tcl,$(CHECKS)/$(LEVEL)/stage_$(STAGE).log,STAGE=$(STAGE) \
+	  RESULT=$(CHECKS)/$(LEVEL)/stage_$(STAGE).txt ENDPOINTS=$(CHECKS)/$(LEVEL)/endpoints.txt)
+	@grep '^correlation:' $(CHECKS)/$(LEVEL)/stage_$(STAGE).log

@@ -50,11 +50,14 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Host side, north edge
+# Host side, north edge. The host inputs come straight from the top's ports,
+# which count from the top's registers, and the top clocks this level's
+# registers 25 to 45 ps after those. So an input may arrive 45 ps before the
+# mean clock arrival here, and hold is padded inside the partition.
 set host_in  [get_ports {req_valid req_hdr[*] cpl_ready bisnp_ready birsp_valid birsp_msg[*]}]
 set host_out [get_ports {req_ready cpl_valid cpl_hdr[*] bisnp_valid bisnp_msg[*] birsp_ready}]
 set_input_delay  {*}$core -max 500 $host_in
-set_input_delay  {*}$core -min 0   $host_in
+set_input_delay  {*}$core -min -45 $host_in
 set_output_delay {*}$core -max 500 $host_out
 set_output_delay {*}$core -min 0   $host_out
 
@@ -108,8 +111,8 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[7]}]
 
 # rst_n and ring_rst_n are asynchronous, so they have no input delay. In shift
 # mode they pass the reset synchronizers and reach the registers' reset logic
-# directly, within the same 1 ns bound as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# directly, within the same 5 ns bound as in functional mode.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # No hold relation exists for an asynchronous reset.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

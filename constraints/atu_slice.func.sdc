@@ -98,9 +98,11 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[7]}]
 # ----------------------------------------------------------------------------
 
 # rst_n and ring_rst_n are asserted asynchronously and released through a
-# reset synchronizer in their own domain, so they have no input delay. The
-# bound keeps their arrival at the synchronizers within one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# reset synchronizer in their own domain, so they have no input delay. A reset
+# is held for at least four ring_clk cycles (40 ns), and its assertion only
+# has to reach every register and port well within one ring_clk cycle, so
+# 5 ns bounds it. One core cycle is too short for the wire across the die.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # No hold relation exists for an asynchronous reset.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -100,8 +100,8 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[7]}]
 
 # rst_n and ring_rst_n are asynchronous, so they have no input delay. In shift
 # mode they pass the reset synchronizers and reach the registers' reset logic
-# directly, within the same 1 ns bound as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# directly, within the same 5 ns bound as in functional mode.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # No hold relation exists for an asynchronous reset.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -83,7 +83,9 @@ every output drives 5 fF. Budgets count from the mean clock arrival at the
 registers of the level: before the clock tree the delays are set on the
 clock itself, and after it on the clock pin of the register nearest the mean
 arrival. Every minimum delay is 0 ps, so a port keeps its hold check against
-a source or sink that changes right at the registers' clock edge.
+a source or sink that changes right at the registers' clock edge. The one
+exception is the partition's host inputs, whose minimum delay is negative
+(section 4.4).
 
 4.2 Top
 -------
@@ -129,7 +131,44 @@ Ports                    Budget       Derivation
                                       the southwest corner, some 150 ps with repeaters.
 =======================  ===========  =========================================================
 
-4.4 Scan ports
+4.4 Host inputs of the partition
+--------------------------------
+
+The host inputs of the partition (``req_valid``, ``req_hdr``, ``cpl_ready``,
+``bisnp_ready``, ``birsp_valid`` and ``birsp_msg``) are wired straight to the
+top's ports, whose budgets count from the mean clock arrival at the top's own
+registers. The top clocks the partition's registers later than the register
+that these budgets refer to, so an input can change before the partition's
+mean clock arrival. The minimum input delay of these ports is therefore
+-45 ps, in both modes. The partition's own hold repair then pads them inside
+the partition, where there is room, and the top adds no hold buffers in its
+3 um north margin.
+
+The figure comes from the top's clock tree. For each partition and corner,
+the offset is the clock arrival at the partition's ``clk`` pin, midway
+between early and late, plus the partition's own mean insertion, less the
+early arrival at the top's reference register. The clock tree and finishing
+stages of the top print these offsets. The largest offsets of the finished
+top, on extracted wires, are listed below.
+
+======  =====================  =========================  ========
+Corner  Top reference, early   Partition registers, mean  Offset
+======  =====================  =========================  ========
+SS      375.4 ps               412.4 ps (``u_port2``)     37.0 ps
+FF      250.1 ps               277.8 ps (``u_port0``)     27.7 ps
+======  =====================  =========================  ========
+
+The offset moves by some 10 ps from one layout to the next, with the register
+that the top's budgets refer to and the matching of the branches, and lay
+between 24 and 43 ps at SS over the layouts of the top so far. The first
+measured offset, 33 ps, plus 10 ps for the matching of the branches, was
+rounded up to 45 ps. With the partition's own hold margin (13 ps on estimated
+and 5 ps on extracted wires) this covers the range seen. On the finished top
+the host inputs keep at least 35 ps of hold slack at FF and 109 ps at SS, and
+the top adds no hold buffer on them. The sign-off configuration of the
+partition holds the same figure as the least input delay of these ports.
+
+4.5 Scan ports
 --------------
 
 The scan ports have the budgets below. Chains 0 to 6 are timed on ``clk`` and
@@ -148,10 +187,14 @@ atu_slice  in and out   450 ps       4000 ps       2000 ps
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a reset synchronizer in their own domain, so they have no input delay. Their
-paths are bounded by a maximum delay of 1000 ps from the port, measured
-without clock latency, and have no hold check. In ``shift`` the reset pins
-reach the registers' reset logic directly through the synchronizers' bypass,
-within the same bound.
+paths are bounded by a maximum delay of 5000 ps from the port, measured
+without clock latency, and have no hold check. A reset is held for at least
+four ``ring_clk`` cycles (40 ns), and its assertion only has to reach every
+register and port well within one ``ring_clk`` cycle. One core cycle is too
+short at the top, where the path from the southwest ``rst_n`` pin through the
+reset synchronizer and the gated outputs of partition 3 crosses the die. In
+``shift`` the reset pins reach the registers' reset logic directly through
+the synchronizers' bypass, within the same bound.
 
 The synchronizer asserts its output as soon as the reset pin falls, and the
 registers behind it take that output as a synchronous reset, so the assertion

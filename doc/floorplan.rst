@@ -45,7 +45,7 @@ are listed below.
 Parameter               Partition   Top         Basis
 ======================  ==========  ==========  =================================
 Utilization             0.54        0.52        specification, section 6.1
-Growth                  0.15        0.50        see below
+Growth                  0.12        0.50        see below
 Die aspect (h / w)      1.07        0.50        plan outline, 2:1 die
 Core margin             1.08        1.08        4 rows, 20 sites
 Least die width                     see 2.3     partition row and side space
@@ -141,8 +141,9 @@ column on the west of the lane's logic and two in an R0 column on its east,
 so that all four pin edges face the logic of the lane. A lane is 2 x 8.36 um
 of SRAM plus 40 um of logic. The four lanes stand side by side, centred on the
 die between partitions 1 and 2, so that the east column of one lane backs
-onto the west column of the next. The SRAM columns are centred in the band
-between the south core edge and the partition row.
+onto the west column of the next, 0.048 to 0.096 um apart (section 3.3). The
+SRAM columns are centred in the band between the south core edge and the
+partition row.
 
 3.3 Grid alignment
 ------------------
@@ -153,6 +154,17 @@ the core edge and a multiple of the 0.048 um M4 track pitch, so their M4 pins
 lie on track. The partitions start on multiples of 0.048 um in x and y, so
 their M5 pins on the north and south edges and their M4 pins on the west and
 east edges lie on the top's tracks.
+
+The pins of the filter SRAMs are 0.024 um squares on M4 at one edge of the
+macro, with the SRAM's M4 supply pins 0.024 um beside them. Where an M5 track
+crosses such a pin, the router reaches it by a via to M5 that crowds the
+supply pins, and two columns placed so were left with about 1,400 spacing
+faults. Each filter SRAM column is therefore moved east by less than one M5
+pitch, so that its pins lie midway between two M5 tracks, and a V4
+obstruction covers the 0.2 um inside its pin edge, so that the router enters
+the pins on M4 from outside the macro. The columns of neighbouring lanes then
+stand at least 0.048 um apart, since the obstructions of abutting SRAMs a few
+nm apart break the spacing rules of M1 to M3.
 
 3.4 Keep-outs and taps
 ----------------------
@@ -314,11 +326,67 @@ with chain, position and instance name.
 Synthesis leaves ``scan_en`` unbuffered, and the repair does not buffer a
 net that the functional constraints hold constant. After stitching, the
 placement stage buffers it with BUFx4 cells, one for the SE pins in each
-square of 12 um, then one for the buffers in each square of 36 um, until the
-port drives at most 16 loads. Each buffer stands at the centre of its loads,
-and placement and repair treat the tree as ordinary logic afterwards.
+square of 6 um, then one for the buffers in each square three times as wide,
+level by level, until the port drives at most 16 loads. Each buffer stands at
+the centre of its loads. The timer sees no slew on the tree while the
+constraints hold ``scan_en`` constant, and at the top its upper nets span the
+die. After the first repair of the design, the placement stage therefore
+repairs the tree once with the case analysis lifted. The tree is then kept
+as it stands, so that later repairs cannot shrink it.
 
-8 Checks
+8 Clock trees
+=============
+
+8.1 Partition
+-------------
+
+The tree builder makes the trees of ``clk`` and ``ring_clk`` from their pins,
+with BUFx4, BUFx8 and BUFx12f cells under a BUFx16f root, at most 30 sinks in a
+cluster of at most 20 um and a skew limit of 40 ps. The SRAM clock pins are
+taken off the clock nets before the tree is built, and each is then driven by
+a BUFx12f of its own from the input net of the nearest leaf buffer of its
+clock, so that the SRAMs are clocked with the registers around them.
+
+8.2 Top
+-------
+
+The ``clk`` tree of the top is built by hand down to the ends of its branches
+and by the tree builder below them, as the specification describes in
+section 7. A trunk of BUFx16f cells runs north from the ``clk`` pin at the
+southwest corner and then east to the root, at the middle of the die and
+midway between the filter SRAMs and the partition row. From the root,
+branches of BUFx12f cells run to the ``clk`` pin of each partition, at the
+middle of its south edge, and to the centre of the top's own registers. The
+trunk and the branches have a buffer at least every 80 um, and their wires
+are routed on M6 and M7. Below the end of the filter branch, the tree builder
+makes the tree of the top's registers and clock gates with the cells and
+limits of the partition, and the SRAM clock pins are hung on it as in the
+partition. ``ring_clk`` has an ordinary tree from its pin.
+
+The tree builder balances the trees behind clock gates only below the source
+of a clock. While it builds the top's tree, ``clk`` is therefore defined at
+the output of the last buffer of the filter branch, and the constraints are
+read again afterwards.
+
+The branches are matched at the registers that they clock, at the slow
+corner. A partition's registers are taken at the arrival at its ``clk`` pin
+plus the partition's own mean insertion, which the partition's views state
+(156.4 ps at SS), and the top's registers at their mean arrival. In each round,
+every branch that is more than 10 ps ahead of the latest branch of the first
+round gains one BUFx4 at its start. The hand-built cells and their nets are
+then kept as they are. The arrivals of the finished top at SS, midway between
+early and late, are listed below.
+
+=====================================  ===============
+Point                                  Arrival at SS
+=====================================  ===============
+Root                                   133 ps
+``clk`` pins of the partitions         238 to 252 ps
+Registers of the partitions, mean      394 to 408 ps
+Registers of the top, mean             405 ps
+=====================================  ===============
+
+9 Checks
 ========
 
 ``checks/floorplan.py`` holds a placed or routed layout (its DEF) to the

@@ -57,6 +57,36 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# The least x at or east of x at which the signal pins of a macro in the
+# given orientation lie midway between two tracks of the layer. All pins of
+# the filter SRAMs stand at one edge at the same x.
+proc between_tracks {x master_name orient layer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      break
+    }
+  }
+  if {$orient eq "MY"} {
+    set pin_x [expr {[$master getWidth] / double($dbu) - $pin_x}]
+  }
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGridX]
+  set origin [expr {[lindex $tracks 0] / double($dbu)}]
+  set step [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+  set offset [expr {fmod($x + $pin_x - $origin - $step / 2.0, $step)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $step}]
+  }
+  if {$offset > 1e-6 && $step - $offset > 1e-6} {
+    set x [expr {$x + $step - $offset}]
+  }
+  return [expr {round($x * $dbu) / double($dbu)}]
+}
+
 proc pin_rule_of {name} {
   global pin_rules
   set index 0
@@ -161,7 +191,12 @@ if {[info exists sram_master]} {
 
 # Top: the partitions in a row along the north edge, then each filter lane's
 # four SRAMs as two mirrored columns around the lane's logic, the lanes side
-# by side across the middle of the south band.
+# by side across the middle of the south band. Each column moves east by less
+# than an M5 pitch, so that its pins lie midway between two M5 tracks. The
+# router reaches a pin that an M5 track crosses by a via that crowds the
+# SRAM's supply pins beside it, and could not resolve such columns. The
+# columns of neighbouring lanes then stand a little apart, at least
+# sram_lane_gap, since obstructions a few nm apart break the spacing rules.
 if {[info exists partition_master]} {
   set row_width [expr {[llength $partitions] * $part_width + ([llength $partitions] - 1) * $partition_channel}]
   set row_x [snap_down [expr {($die_width - $row_width) / 2.0}] $block_snap]
@@ -185,14 +220,14 @@ if {[info exists partition_master]} {
   set lanes_x [snap_down [expr {($die_width - [dict size $lanes] * $lane_width) / 2.0}] $block_snap]
   set column_height [expr {2.0 * $ram_height}]
   set column_y [snap_down [expr {$core_ly + ($row_y - $core_ly - $column_height) / 2.0}] $macro_snap]
-  set index 0
+  set west_x $lanes_x
   foreach lane [lsort -integer [dict keys $lanes]] {
     set rams [lsort -dictionary [dict get $lanes $lane]]
     if {[llength $rams] != 4} {
       error "floorplan: lane $lane has [llength $rams] SRAMs, not 4"
     }
-    set west_x [expr {$lanes_x + $index * $lane_width}]
-    set east_x [expr {$west_x + $lane_width - $ram_width}]
+    set west_x [between_tracks $west_x $filter_master MY $sram_pin_tracks]
+    set east_x [between_tracks [expr {$west_x + $lane_width - $ram_width}] $filter_master R0 $sram_pin_tracks]
     set places [list \
       [list $west_x $column_y MY] \
       [list $west_x [expr {$column_y + $ram_height}] MY] \
@@ -201,8 +236,19 @@ if {[info exists partition_master]} {
     foreach name $rams place $places {
       lassign $place x y orient
       place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+
+      # No via to M5 just inside the pin edge, where it would crowd the
+      # supply pins, so that the router enters the pins on M4 from outside.
+      set box [[$block findInst $name] getBBox]
+      set reach [expr {round($sram_via_keepout * $dbu)}]
+      if {$orient eq "R0"} {
+        set keepout [list [$box xMin] [$box yMin] [expr {[$box xMin] + $reach}] [$box yMax]]
+      } else {
+        set keepout [list [expr {[$box xMax] - $reach}] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V4] {*}$keepout
     }
-    incr index
+    set west_x [expr {$east_x + $ram_width + $sram_lane_gap}]
   }
 }
 

@@ -38,14 +38,8 @@ scan_enable_tree
 
 # The functional constraints hold scan_en constant, so timing sees no slew on
 # the enable tree, and the repairs would shrink it below what shifting
-# needs. The tree is kept as built.
-set_dont_touch [get_nets $scan_enable]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_enable_buffer_* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/Y]]
-  }
-}
+# needs. The tree is kept as built, but for one repair of its own below.
+scan_enable_keep 1
 
 global_placement -timing_driven -density $place_density
 
@@ -100,6 +94,17 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The enable tree's upper nets span the die at the top, so its slew is
+# repaired once with the case analysis lifted, which the constraints then
+# set again.
+scan_enable_keep 0
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design
+read_sdc constraints/$level.func.sdc
+detailed_placement
+puts "place: [scan_enable_keep 1] buffers in the enable tree"
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $margin_place

@@ -79,6 +79,14 @@ if {$setup_slack < -$route_slack_limit || $hold_slack < -$route_slack_limit} {
 detailed_route -output_drc $build/6_route.drc.rpt -bottom_routing_layer $route_min_layer \
   -top_routing_layer $route_max_layer -verbose 1
 
+# Extraction refuses a layout with shorts, so a route that does not close
+# stops here, with its database kept for a look at the violations.
+if {[detailed_route_num_drvs] > 0} {
+  write_db  $build/6_route.failed.odb
+  write_def $build/6_route.failed.def
+  error "route: [detailed_route_num_drvs] router violations, listed in $build/6_route.drc.rpt"
+}
+
 # ---------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ---------------------------------------------------------------------------

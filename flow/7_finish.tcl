@@ -6,6 +6,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 source $::env(TECH)/tech.tcl
 source flow/settings/$level.tcl
+source flow/clock_tree.tcl
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------------------
@@ -87,6 +88,11 @@ foreach scene {ss ff} {
 report_tns
 report_clock_skew -digits 1
 report_design_area
+
+# The partitions' host inputs take their least input delay from these offsets.
+if {[info exists partition_master]} {
+  clock_block_offsets $clock_trunk_port $partition_master $block_insertion
+}
 
 # ---------------------------------------------------------------------------
 # Results

@@ -53,6 +53,12 @@ if {$clock_tree_built} {
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 
+# The top matches its own registers to the partition's at this mean clock
+# insertion, which is 0 before the tree.
+set channel [open $build/${level}_$corner.insertion w]
+puts $channel [format "%.1f" [mean_clock_arrival clk]]
+close $channel
+
 # The abstract blocks every layer that the partition uses, so the top
 # crosses it on M7 alone and reaches it only at its pins.
 if {$corner eq "ss"} {

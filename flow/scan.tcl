@@ -355,3 +355,44 @@ proc scan_enable_tree {} {
     incr level
   }
 }
+
+# The enable port's net, every buffer reached from it through buffers, and
+# the nets that these drive
+proc scan_enable_parts {} {
+  global scan_enable
+  set block [ord::get_db_block]
+  set nets [list [scan_port_net $block $scan_enable]]
+  set insts {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell ne "" && [get_property $cell is_buffer]} {
+        lappend insts $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [scan_output_net $block $output]
+          }
+        }
+      }
+    }
+  }
+  return [list $nets $insts]
+}
+
+# Keeps the enable tree from the repairs, or frees it for one
+proc scan_enable_keep {keep} {
+  lassign [scan_enable_parts] nets insts
+  set command [expr {$keep ? "set_dont_touch" : "unset_dont_touch"}]
+  foreach net $nets {
+    $command [get_nets [$net getName]]
+  }
+  foreach inst $insts {
+    $command [get_cells [$inst getName]]
+  }
+  return [llength $insts]
+}
+

@@ -40,10 +40,12 @@ model = ["sim/fakeram_256x64.sv"]
 # ---------------------------------------------------------------------------
 
 # Host side, north edge: the top adds only the wire across its 3 um margin
-# and a port buffer to its own 450 ps.
+# and a port buffer to its own 450 ps. The inputs may come 45 ps before the
+# mean clock arrival, since the top clocks the partition's registers 25 to
+# 45 ps after the registers that its own port budgets count from.
 [[timing.port]]
 name      = ["req*", "cpl*", "bisnp*", "birsp*"]
-input_ns  = [0.0, 0.50]
+input_ns  = [-0.045, 0.50]
 output_ns = [0.0, 0.50]
 
 # Crossbar, south edge: the top adds about 200 um of wire, its repeaters and
@@ -140,3 +142,12 @@ scheme = "qualified"
 from   = ["u_ring_node.u_link.access_write", "u_ring_node.u_link.access_addr", "u_ring_node.u_link.access_wdata",
           "u_ring_node.u_access.core_rdata", "u_ring_node.u_access.core_status"]
 reason = "access and answer fields held stable by the ring handshake and taken only after the synchronized request or acknowledge"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["birsp_msg[15]", "birsp_msg[16]", "birsp_msg[17]", "birsp_msg[18]", "birsp_msg[19]", "birsp_msg[20]", "birsp_msg[21]", "birsp_msg[22]", "birsp_msg[23]", "birsp_msg[24]", "birsp_msg[25]", "birsp_msg[26]", "birsp_msg[27]", "birsp_msg[28]", "birsp_msg[29]", "birsp_msg[30]", "birsp_msg[31]", "req_hdr[72]", "req_hdr[73]", "req_hdr[74]", "req_hdr[75]", "req_hdr[76]", "req_hdr[77]", "req_hdr[78]", "req_hdr[79]", "req_hdr[80]", "req_hdr[81]", "req_hdr[82]", "req_hdr[83]", "req_hdr[84]"]
+reason = "bits that the interface specification (sections 4.1 and 4.6) defines as ignored"

@@ -39,11 +39,14 @@ model = ["sim/fakeregfile_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# The partition's whole run, which the check of the levels reads, is kept
+# in the folder that the Makefile gives it.
 [[macro]]
-name = "atu_port"
-lef  = "build/atu_port/atu_port.lef"
-gds  = "build/atu_port/7_final.gds"
-lib  = { slow = "build/atu_port/atu_port_ss.lib", typical = "build/atu_port/atu_port_tt.lib", fast = "build/atu_port/atu_port_ff.lib" }
+name   = "atu_port"
+lef    = "build/atu_port/atu_port.lef"
+gds    = "build/atu_port/7_final.gds"
+lib    = { slow = "build/atu_port/atu_port_ss.lib", typical = "build/atu_port/atu_port_tt.lib", fast = "build/atu_port/atu_port_ff.lib" }
+report = "build/signoff_port_full/report.json"
 
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's

@@ -47,6 +47,9 @@ set channel_max           12.0
 set filter_master    fakeregfile_128x64
 set lane_pattern     {g_lane\[(\d+)\]}
 set lane_logic_width 40.0
+set sram_pin_tracks  M5
+set sram_lane_gap    0.048
+set sram_via_keepout 0.200
 set macro_halo       2.16
 
 # ---------------------------------------------------------------------------
@@ -139,7 +142,7 @@ set ir_limit_pct     2.0
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density    0.62
+set place_density    0.50
 set util_placed      {48 53}
 set util_routed      {50 54}
 
@@ -153,6 +156,21 @@ set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_
 set clock_max_skew         40
 set clock_cluster_size     30
 set clock_cluster_diameter 20
+
+# Trunk of clk and its branches, one buffer at most every clock_spacing um.
+# The branches are matched at the slow corner within clock_branch_match ps
+# at the registers that they clock, the partitions' taken at their clock
+# pins plus their own mean insertion.
+set clock_trunk_port       clk
+set clock_trunk_buffer     BUFx16f_ASAP7_75t_SL
+set clock_branch_buffer    BUFx12f_ASAP7_75t_SL
+set clock_pad_buffer       BUFx4_ASAP7_75t_SL
+set clock_spacing          80.0
+set clock_trunk_layers     M6-M7
+set clock_branch_match     10
+set clock_pad_rounds       20
+set block_insertion        {ss build/atu_port/atu_port_ss.insertion ff build/atu_port/atu_port_ff.insertion}
+
 # Hold is repaired to 8 ps over the constraints on estimated wires, and to
 # 0 on extracted wires.
 set hold_margin            8
