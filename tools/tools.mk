@@ -72,3 +72,27 @@ $(BUILD)/1_synth.equiv/4_place.v: $(BUILD)/4_place.odb
 $(BUILD)/1_synth.equiv/place.pass: $(BUILD)/1_synth.equiv/4_place.v $(BUILD)/1_synth.sum
 	$(call equivalence,place,$(BUILD)/1_synth.equiv/4_place.v,$(BUILD)/1_synth_stages)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Simulator
+# ----------------------------------------------------------------------------
+
+SIMULATOR := poppy
+
+# $(call simulate,FILELIST,TOP,LOG) runs a testbench from X in four states,
+# with the cells' timing paths and checks off.
+define simulate
+	$(PIN) timeout 1800 $(SIMULATOR) sim -f $1 --top $2 --seed 1 -nospecify --threads $(THREADS) > $3 2>&1 \
+	  || { tail -20 $3; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+
+# These come with the machine; CI stops at once when one is missing.
+.PHONY: check-tools
+check-tools:
+	@for command in $(SYNTHESIS) $(ROUTER) $(EQUIVALENCE) $(SIMULATOR) signoff verilator openroad klayout; do \
+	  command -v $$command > /dev/null || { echo "check-tools: $$command is not installed"; exit 1; }; \
+	done
