@@ -219,7 +219,7 @@ Bits        Name     Meaning
 5.1 HDM decoders
 ----------------
 
-Each partition holds ``DECODERS`` decoders (8 by default). Each has a staging
+Each partition holds ``DECODERS`` decoders (16, the RTL default). Each has a staging
 copy, written from the ring, and an active copy that a commit loads from the
 staging copy in one core cycle. Only committed decoders hit. A decoder holds
 the fields below.

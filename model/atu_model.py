@@ -71,7 +71,7 @@ COUNTER_LOCAL_SNOOPS  = 3
 COUNTER_RETRIES       = 4
 
 # Shared segment of the top-level testbench
-BENCH_SHARED_DEV      = 0x0A5
+BENCH_SHARED_DEV      = 0x0A7
 BENCH_SHARED_DEV_BASE = 0x0_0012_3400
 
 # ----------------------------------------------------------------------------

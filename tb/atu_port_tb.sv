@@ -176,6 +176,7 @@ module atu_port_tb;
     longint     due;
     int         tag;
     bit         retry;
+    bit         held;
   } answer_t;
 
   typedef struct {
@@ -207,6 +208,13 @@ module atu_port_tb;
   logic [14:0] expect_local  [$];
   bit          entry_live    [32];
 
+  // Request order
+  bit          sure_parked   [logic [15:0]];
+  bit          asked_once    [logic [15:0]];
+  longint      retried_at    [logic [15:0]];
+  bit          presenting;
+  longint      shown_at;
+
   // Settings
   int  mode;
   int  shared_percent;
@@ -217,12 +225,14 @@ module atu_port_tb;
   int  request_percent;
   int  snoop_percent;
   int  retry_percent;
+  int  writeback_retry_percent;
   int  answer_min;
   int  answer_max;
   int  response_max;
   bit  answers_held;
   bit  xbar_hold;
   bit  cpl_hold;
+  bit  sf_req_hold;
   logic [51:0] hot_address;
   int  hot_percent;
 
@@ -249,12 +259,16 @@ module atu_port_tb;
     request_percent = 100;
     snoop_percent   = 0;
     retry_percent   = 15;
+    writeback_retry_percent = 0;
     answer_min      = 3;
     answer_max      = 20;
     response_max    = 16;
     answers_held    = 0;
     xbar_hold       = 0;
     cpl_hold        = 0;
+    sf_req_hold     = 0;
+    presenting      = 0;
+    shown_at        = 0;
     hot_address     = '0;
     hot_percent     = 0;
     xbar_total      = 0;
@@ -303,6 +317,9 @@ module atu_port_tb;
     grant_cycle.delete();
     grant_ahead.delete();
     grant_waited.delete();
+    sure_parked.delete();
+    asked_once.delete();
+    retried_at.delete();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -424,6 +441,9 @@ module atu_port_tb;
         line_busy.delete(outstanding[tag].line);
       end
       outstanding.delete(tag);
+      sure_parked.delete(tag);
+      asked_once.delete(tag);
+      retried_at.delete(tag);
     end
   endfunction
 
@@ -476,14 +496,38 @@ module atu_port_tb;
     end else if (!buffer_used[tag] && buffer_of(owner) >= 0) begin
       fail($sformatf("shared request %h moved from tag %0d to tag %0d", message, buffer_of(owner), tag));
     end
+    check_request_order(owner);
     buffer_used[tag]    = 1;
     buffer_owner[tag]   = owner;
     buffer_asked[tag]   = 1;
     buffer_retry[tag]   = 0;
     answer.due   = cycle + longint'(answer_min) + longint'(random_below(answer_max - answer_min + 1));
     answer.tag   = tag;
-    answer.retry = message[1:0] != 2'(OP_WRITEBACK) && chance(retry_percent);
+    answer.retry = chance(message[1:0] == 2'(OP_WRITEBACK) ? writeback_retry_percent : retry_percent);
+    answer.held  = 0;
     answers.push_back(answer);
+  endfunction
+
+  // Shared requests go out oldest first. A header that never had a request
+  // is waiting from its parking, which follows acceptance order, and is
+  // checked only when it surely found an entry. A retried header is waiting
+  // a few cycles after its retry, and keeps its age.
+  function automatic void check_request_order(input logic [15:0] owner);
+    foreach (outstanding[other]) begin
+      if (other == owner || !outstanding[other].shared || outstanding[other].sent >= outstanding[owner].sent) begin
+        continue;
+      end
+      if (!asked_once.exists(owner) && sure_parked.exists(other) && !asked_once.exists(other)) begin
+        fail($sformatf("shared request for %h before the older %h", outstanding[owner].header,
+                       outstanding[other].header));
+      end
+      if (retried_at.exists(other) && shown_at >= retried_at[other] + 8) begin
+        fail($sformatf("shared request for %h before the older %h, retried at cycle %0d", outstanding[owner].header,
+                       outstanding[other].header, retried_at[other]));
+      end
+    end
+    asked_once[owner] = 1;
+    retried_at.delete(owner);
   endfunction
 
   // One answer per lane per cycle, on the lane of the request's line
@@ -500,7 +544,7 @@ module atu_port_tb;
     for (int a = 0; a < answers.size(); ) begin
       tag  = answers[a].tag;
       lane = line_lane(outstanding[buffer_owner[tag]].line[8:0], outstanding[buffer_owner[tag]].line[54:9]);
-      if (answers_held || answers[a].due > cycle || valid[lane]) begin
+      if (answers_held || answers[a].held || answers[a].due > cycle || valid[lane]) begin
         a++;
         continue;
       end
@@ -509,6 +553,7 @@ module atu_port_tb;
       retry[lane]          = answers[a].retry;
       if (answers[a].retry) begin
         buffer_retry[tag] = 1;
+        retried_at[buffer_owner[tag]] = cycle;
         retries_sent++;
       end else begin
         grant_cycle[buffer_owner[tag]]  = cycle;
@@ -645,6 +690,15 @@ module atu_port_tb;
   // Cycle
   // ---------------------------------------------------------------------------
 
+  function automatic int shared_count();
+    int count;
+    count = 0;
+    foreach (outstanding[tag]) begin
+      count += outstanding[tag].shared ? 1 : 0;
+    end
+    return count;
+  endfunction
+
   function automatic void check_filter_quiet(input string when);
     if (sf_req_valid !== 1'b0 || sf_rsp_valid !== 1'b0 || sf_snp_ready !== 1'b0) begin
       fail($sformatf("filter channel active %s (sf_req %b sf_rsp %b sf_snp_ready %b)", when, sf_req_valid,
@@ -655,6 +709,9 @@ module atu_port_tb;
   function automatic void sample();
     logic [15:0] tag;
     if (req_valid === 1'b1 && req_ready === 1'b1) begin
+      if (offer.shared && (offer.header[55:52] == 4'(OP_WRITEBACK) || shared_count() <= 8)) begin
+        sure_parked[offer.header[71:56]] = 1;
+      end
       offer.sent = cycle;
       outstanding[offer.header[71:56]] = offer;
       offered = 0;
@@ -671,6 +728,13 @@ module atu_port_tb;
     end
     if (cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
       release_line(cpl_hdr[15:0]);
+    end
+    if (sf_req_valid === 1'b1 && !presenting) begin
+      presenting = 1;
+      shown_at   = cycle;
+    end
+    if (sf_req_valid !== 1'b1 || sf_req_ready === 1'b1) begin
+      presenting = 0;
     end
     if (sf_req_valid === 1'b1 && sf_req_ready === 1'b1) begin
       take_request(sf_req_msg);
@@ -724,7 +788,7 @@ module atu_port_tb;
     bisnp_ready  <= chance(bisnp_percent);
     birsp_valid  <= responses.size() > 0 && responses[0].due <= cycle;
     birsp_msg    <= responses.size() > 0 ? responses[0].message : 32'(random64());
-    sf_req_ready <= chance(request_percent);
+    sf_req_ready <= !sf_req_hold && chance(request_percent);
     sf_snp_valid <= snoops.size() > 0;
     sf_snp_msg   <= snoops.size() > 0 ? snoops[0] : 70'(random64());
     if (rst_n === 1'b1 && since_release > 2) begin
@@ -1028,6 +1092,77 @@ module atu_port_tb;
     hot_percent = 0;
     mode        = MODE_OFF;
     wait_quiet(5000, "interleave");
+
+    // Every decoder, rounds with the low offset bits all kept and all dropped
+    for (int round = 0; round < 3; round++) begin
+      use_every_decoder(round);
+      wait_quiet(5000, "every decoder");
+    end
+  endtask
+
+  // Round 1 takes the complement of the table bases of round 0, and round 2
+  // gives three-way decoders shares of 64 segments, so that their offsets
+  // reach every residue of the low bits.
+  logic [9:0] round_table_base [DECODER_SLOTS];
+
+  task automatic use_every_decoder(input int round);
+    decoder_t     decoder;
+    logic [51:0]  hpa;
+    logic [51:0]  dpa;
+    logic [127:0] headers [$];
+    bit           written [ENTRIES];
+    int           target;
+    int           index;
+    int           count;
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      written[i] = 0;
+    end
+    for (int n = 0; n < DECODER_SLOTS; n++) begin
+      case (round)
+        0: begin
+          decoder.ways       = 3'(n % 4 == 0 ? 0 : n % 4 == 1 ? 5 : n % 4 == 2 ? 1 : 6);
+          decoder.gran       = 3'd0;
+          decoder.table_base = 10'(random64());
+        end
+        1: begin
+          decoder.ways       = 3'(n % 3 == 0 ? 4 : n % 3 == 1 ? 7 : 3);
+          decoder.gran       = 3'd6;
+          decoder.table_base = ~round_table_base[n];
+        end
+        default: begin
+          decoder.ways       = 3'(n % 2 == 0 ? 5 + random_below(3) : random_below(5));
+          decoder.gran       = 3'(random_below(7));
+          decoder.table_base = 10'(random64());
+        end
+      endcase
+      round_table_base[n] = decoder.table_base;
+      count               = target_count(decoder.ways);
+      decoder.size        = 24'(count * (round == 2 && decoder.ways >= 5 ? 64 : 1 + int'(random_below(3))));
+      decoder.base        = 24'(n << 20) | 24'(random_below(1 << 19));
+      decoder.committed   = 1'b1;
+      set_decoder(n, decoder.base, decoder.size, decoder.ways, decoder.gran, int'(decoder.table_base));
+      for (int h = 0; h < (round == 2 && decoder.ways >= 5 ? 24 : 6); h++) begin
+        hpa = {decoder.base, 28'h0} + 52'(random64() % (64'(decoder.size) << 28));
+        interleave(decoder, hpa, target, dpa);
+        index = (int'(decoder.table_base) + 16 * int'(dpa[33:28]) + target) % ENTRIES;
+        if (!written[index]) begin
+          u_ring.write_expect(0, REG_ENTRY + 16'(index), 64'(descriptor(0, 9'(random64()), 40'(random64()))));
+          written[index] = 1;
+        end
+        headers.push_back(random_header(hpa, int'(random_below(4))));
+      end
+    end
+
+    for (int n = 0; n < DECODER_SLOTS; n++) begin
+      for (int f = 0; f < 5; f++) begin
+        u_ring.read_expect(0, 16'(16 * n + f));
+      end
+    end
+
+    foreach (headers[h]) begin
+      directed.push_back(make_request(headers[h]));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1036,6 +1171,7 @@ module atu_port_tb;
 
   task automatic run_errors();
     run_vectors("tests/cases/errors.hex");
+    correct_every_bit();
 
     // Completions under backpressure
     configure_base();
@@ -1047,6 +1183,39 @@ module atu_port_tb;
     mode = MODE_OFF;
     ready_all();
     wait_quiet(5000, "errors");
+  endtask
+
+  // Codeword bit b flipped in entry 256 + b
+  task automatic correct_every_bit();
+    decoder_t    decoder;
+    logic [63:0] corrected_start;
+    logic [63:0] corrected_end;
+    logic [63:0] word;
+    logic [51:0] hpa;
+
+    decoder.base       = 24'h000680;
+    decoder.size       = 24'd64;
+    decoder.ways       = 3'd4;
+    decoder.gran       = 3'(random_below(7));
+    decoder.table_base = 10'd256;
+    decoder.committed  = 1'b1;
+    set_decoder(5, decoder.base, decoder.size, decoder.ways, decoder.gran, int'(decoder.table_base));
+    for (int b = 0; b < 64; b++) begin
+      word = secded_encode(57'(descriptor(0, 9'(random64()), 40'(random64())))) ^ (64'd1 << b);
+      u_ring.write_expect(0, REG_RAW + 16'(256 + b), word);
+    end
+    u_ring.read_value(0, REG_COUNTER + 0, corrected_start);
+
+    for (int b = 0; b < 64; b++) begin
+      hpa = invert(decoder, b % 16, (52'(b / 16) << 28) | 52'(random_below(1 << 28)));
+      directed.push_back(make_request(random_header(hpa, int'(random_below(4)))));
+    end
+    wait_quiet(5000, "single-bit errors");
+    u_ring.read_value(0, REG_COUNTER + 0, corrected_end);
+    if (corrected_end[31:0] - corrected_start[31:0] != 32'd64) begin
+      fail($sformatf("%0d corrected entries counted for 64 single-bit errors",
+                     corrected_end[31:0] - corrected_start[31:0]));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1150,6 +1319,72 @@ module atu_port_tb;
     return count;
   endfunction
 
+  // Ten reads and two writebacks fill the buffer, and the second writeback
+  // waits on sf_req. The first writeback is retried and two of the reads
+  // granted, and two more writebacks take their entries. The retried
+  // writeback is the oldest waiting header, so it goes to the filter next.
+  task automatic retried_writeback(input int first);
+    logic [51:0]  hpa;
+    logic [127:0] first_read;
+    logic [127:0] second_read;
+    logic [127:0] retried;
+    logic [15:0]  owner;
+
+    answers_held = 1;
+    for (int k = 0; k < READ_LIMIT + 2; k++) begin
+      hpa = {SHARED_BASE, 28'h0} + 52'(k) * 52'h240 + 52'h20000;
+      directed.push_back(make_request(random_header(hpa, k < READ_LIMIT ? OP_RD_SHARED : OP_WRITEBACK)));
+      if (k == READ_LIMIT) begin
+        wait_cycles(60);
+        sf_req_hold = 1;
+      end
+    end
+    wait_cycles(60);
+    if (buffer_count() != BUFFER_SIZE - 1 || answers.size() != BUFFER_SIZE - 1) begin
+      fail($sformatf("age order: %0d requests answered, expected %0d", answers.size(), BUFFER_SIZE - 1));
+    end
+
+    first_read  = oldest_shared(first);
+    second_read = oldest_shared(first + 1);
+    retried     = oldest_shared(READ_LIMIT);
+    foreach (answers[a]) begin
+      owner            = buffer_owner[answers[a].tag];
+      answers[a].held  = 1;
+      answers[a].retry = 0;
+      if (owner == retried[71:56]) begin
+        answers[a].held  = 0;
+        answers[a].retry = 1;
+      end else if (owner == first_read[71:56] || owner == second_read[71:56]) begin
+        answers[a].held = 0;
+      end
+    end
+    answers_held = 0;
+    wait_cycles(40);
+    for (int k = 0; k < 2; k++) begin
+      hpa = {SHARED_BASE, 28'h0} + 52'(k) * 52'h240 + 52'h60000;
+      directed.push_back(make_request(random_header(hpa, OP_WRITEBACK)));
+    end
+    wait_cycles(40);
+    sf_req_hold = 0;
+    wait_cycles(40);
+    foreach (answers[a]) begin
+      answers[a].held = 0;
+    end
+    wait_quiet(4000, "age order");
+  endtask
+
+  // The k-th oldest shared header outstanding
+  function automatic logic [127:0] oldest_shared(input int k);
+    logic [15:0] order [$];
+    foreach (outstanding[tag]) begin
+      if (outstanding[tag].shared) begin
+        order.push_back(tag);
+      end
+    end
+    order.sort() with (outstanding[item].sent);
+    return k < order.size() ? outstanding[order[k]].header : '0;
+  endfunction
+
   task automatic run_shared();
     logic [63:0] value;
     int          retries;
@@ -1198,6 +1433,24 @@ module atu_port_tb;
     end
     answers_held = 0;
     wait_quiet(4000, "reservation");
+    for (int first = 0; first < READ_LIMIT; first += 2) begin
+      retried_writeback(first);
+    end
+
+    // Reads behind held RETRY completions
+    answers_held = 1;
+    for (int k = 0; k < READ_LIMIT + 6; k++) begin
+      hpa = {SHARED_BASE, 28'h0} + 52'(k) * 52'h240 + 52'hA0000;
+      directed.push_back(make_request(random_header(hpa, OP_RD_SHARED)));
+      if (k == READ_LIMIT - 1) begin
+        wait_cycles(40);
+        cpl_hold = 1;
+      end
+    end
+    wait_cycles(60);
+    cpl_hold     = 0;
+    answers_held = 0;
+    wait_quiet(4000, "held RETRY completions");
 
     // Out-of-order grants, retries and aging under private traffic at full rate
     mode           = MODE_MIXED;
@@ -1205,6 +1458,7 @@ module atu_port_tb;
     retry_percent  = 25;
     answer_max     = 40;
     snoop_percent  = 20;
+    writeback_retry_percent = 10;
     wait_cycles(3000);
     shared_percent = 70;
     answer_min     = 1;
@@ -1332,6 +1586,18 @@ module atu_port_tb;
     @(posedge ring_clk);
     #(1.0);
     u_ring.read_expect(0, 16'h0014);
+
+    // An access that starts well inside a long core reset
+    fork
+      core_reset(30.0 * RING_PERIOD);
+      begin
+        repeat (8) @(posedge ring_clk);
+        u_ring.read(0, 16'h0014, status, value);
+      end
+    join
+    if (status != RING_CORE_RESET) begin
+      fail($sformatf("access during a core reset: status %0d", status));
+    end
 
     // Core reset in each cycle of a register access
     for (int k = 0; k < 24; k++) begin

@@ -1442,6 +1442,33 @@ module atu_slice_tb;
     ring_spec();
     model.traffic_off();
     wait_quiet(5000, "interleave");
+    stage_every_decoder();
+  endtask
+
+  // The staging copies of every decoder of every port, written with a value
+  // and then its complement, are read back after the writes to all others.
+  task automatic stage_every_decoder();
+    logic [23:0] value [PORTS][DECODER_SLOTS][2];
+
+    ring_fast();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int n = 0; n < DECODER_SLOTS; n++) begin
+          for (int f = 0; f < 2; f++) begin
+            value[p][n][f] = pass == 0 ? 24'(random64()) : ~value[p][n][f];
+            u_ring.write_expect(p, 16'(16 * n + f), 64'(value[p][n][f]));
+          end
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int n = 0; n < DECODER_SLOTS; n++) begin
+          for (int f = 0; f < 2; f++) begin
+            u_ring.read_expect(p, 16'(16 * n + f));
+          end
+        end
+      end
+    end
+    ring_spec();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1854,6 +1881,7 @@ module atu_slice_tb;
 
   task automatic run_evict_set();
     int     lines [8];
+    int     second;
     longint started;
     logic [63:0] baseline;
     logic [63:0] later;
@@ -1861,38 +1889,44 @@ module atu_slice_tb;
     configure_base();
     u_ring.read_value(-1, TOP_RETRIES, baseline);
 
-    // Set eviction with busy ways: two ways of a full set wait for a slow
-    // host, so the victim must be one of the other two
-    for (int k = 0; k < 8; k++) begin
-      lines[k] = model.line_at(2, 50, k);
-    end
-    for (int k = 0; k < 4; k++) begin
-      model.host_request(0, OP_RD_SHARED, lines[k]);
-    end
-    wait_quiet(4000, "full set");
-    model.snoop_delay[0] = 400;
-    model.host_request(1, OP_RD_OWN, lines[0]);
-    model.host_request(1, OP_RD_OWN, lines[1]);
-    wait_cycles(60);
-    started = cycle;
-    model.host_request(2, OP_RD_SHARED, lines[4]);
-    host_wait(2, lines[4], 300);
-    if (cycle - started > 200) begin
-      fail("miss into a full set with free ways was not granted at once");
-    end
+    // Set eviction with busy ways, in every lane: two ways of a full set
+    // wait for a slow host, so the victim must be one of the other two
+    for (int lane = 0; lane < 4; lane++) begin
+      second = lane % 2 == 0 ? 1 : 2;
+      for (int k = 0; k < 8; k++) begin
+        lines[k] = model.line_at((lane + 2) % 4, 50, k);
+      end
+      for (int k = 0; k < 4; k++) begin
+        model.host_request(0, OP_RD_SHARED, lines[k]);
+      end
+      wait_quiet(4000, "full set");
+      model.snoop_delay[0] = 400;
+      model.host_request(1, OP_RD_OWN, lines[0]);
+      model.host_request(1, OP_RD_OWN, lines[second]);
+      wait_cycles(60);
+      started = cycle;
+      model.host_request(2, OP_RD_SHARED, lines[4]);
+      host_wait(2, lines[4], 300);
+      if (cycle - started > 200) begin
+        fail("miss into a full set with free ways was not granted at once");
+      end
 
-    // DR-4 into the same set: every way busy, so the next miss is retried
-    model.snoop_delay[2] = 400;
-    model.host_request(3, OP_RD_OWN, lines[4]);
-    model.host_request(3, OP_RD_OWN, lines[2]);
-    model.host_request(3, OP_RD_OWN, lines[3]);
-    wait_cycles(60);
-    model.host_request(2, OP_RD_SHARED, lines[5]);
-    wait_quiet(8000, "busy set");
-    model.snoop_delay[0] = 16;
-    model.snoop_delay[2] = 16;
-    for (int k = 0; k < 8; k++) begin
-      drop_line(lines[k]);
+      // DR-4 into the same set: every way busy, so the next miss is retried
+      model.snoop_delay[2] = 400;
+      model.host_request(3, OP_RD_OWN, lines[4]);
+      for (int k = 1; k < 4; k++) begin
+        if (k != second) begin
+          model.host_request(3, OP_RD_OWN, lines[k]);
+        end
+      end
+      wait_cycles(60);
+      model.host_request(2, OP_RD_SHARED, lines[5]);
+      wait_quiet(8000, "busy set");
+      model.snoop_delay[0] = 16;
+      model.snoop_delay[2] = 16;
+      for (int k = 0; k < 8; k++) begin
+        drop_line(lines[k]);
+      end
     end
 
     // DR-4: twelve exclusive reads that each snoop a slow host fill the

@@ -76,7 +76,7 @@ package atu_tb_pkg;
   localparam int VECTOR_WORDS = 8192;
 
   // Shared segment of the coherent runs
-  localparam logic [8:0]  SHARED_DEV      = 9'h0A5;
+  localparam logic [8:0]  SHARED_DEV      = 9'h0A7;
   localparam logic [39:0] SHARED_DEV_BASE = 40'h00_0012_3400;
 
   // ---------------------------------------------------------------------------
