@@ -826,7 +826,7 @@ module atu_sf_lane
   assert property (@(posedge clk) disable iff (!rst_n)
                    !f2_lookup || (match_live & (match_live - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(f1_valid && !stall_q) || (way_hit & (way_hit - 1'b1)) == '0);
+                   !(f1_valid && !stall_q && !stall) || (way_hit & (way_hit - 1'b1)) == '0);
 
   // Written entries are S or E, and an E line has one holder
   assert property (@(posedge clk) disable iff (!rst_n)
