@@ -220,14 +220,16 @@ check-floorplan: $(BUILD)/4_place.odb
 
 .PHONY: bench early model ci signoff $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
-# Sign-off groups run on every landing; mutants and coverage join them as
-# the benches mature.
-BENCH_CHECKS ?= lock,design,bench
+# Sign-off groups run on every landing. The mutant runs are many short
+# simulations, so they get most of the machine.
+BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CPUS   ?= 0-11
+BENCH_JOBS   ?= 12
 
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(PIN) signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/ci/bench/$* -j $(THREADS)
+	taskset -c $(BENCH_CPUS) signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/ci/bench/$* -j $(BENCH_JOBS)
 
 # The partition is judged on its placed layout, the top on its netlist with
 # the partition's views from that layout, so that paths through it count.
