@@ -363,7 +363,7 @@ module atu_sf_lane
     end
   end
 
-  assign f0_row      = f0_dla[7:1] ^ f0_dev[7:1];
+  assign f0_row = f0_dla[7:1] ^ f0_dev[7:1];
 
   // The cycle after a stall reads the row of the lookup held in F1 again
   assign ram_ren   = f0_valid | stall_q;
@@ -619,7 +619,8 @@ module atu_sf_lane
   // ---------------------------------------------------------------------------
 
   assign f2_lookup    = f2_valid & ~f2_correction;
-  assign f2_class     = {f2_kind[CLASS_EVICT] | f2_kind[CLASS_WRITEBACK], f2_kind[CLASS_RDX] | f2_kind[CLASS_WRITEBACK]};
+  assign f2_class     = {f2_kind[CLASS_EVICT] | f2_kind[CLASS_WRITEBACK],
+                         f2_kind[CLASS_RDX] | f2_kind[CLASS_WRITEBACK]};
   assign f2_line_tag  = {f2_dla[45:9], f2_dev};
   assign match_live   = f2_match & live;
 
@@ -629,16 +630,16 @@ module atu_sf_lane
     end
   end
 
-  // Victim choice
-  // The victim is needed only when all four ways are valid, so it is the
-  // first way from the pointer that is not busy. The pointer already holds
-  // the change of the lookup ahead.
+  // Valid ways
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       f2_valid_ways[w] = f2_words[w][51] ^ f2_words[w][50];
     end
   end
 
+  // The victim is needed only when all four ways are valid, so it is the
+  // first way from the pointer that is not busy. The pointer already holds
+  // the change of the lookup ahead.
   always_comb begin
     victim_found     = 1'b0;
     victim_way       = pointer;
