@@ -189,6 +189,8 @@ module atu_port_tb;
   request_t    directed      [$];
   request_t    offer;
   bit          offered;
+  bit          offer_random;
+  bit          held;
   logic [15:0] next_tag;
   bit          line_busy     [logic [54:0]];
   response_t   responses     [$];
@@ -249,6 +251,8 @@ module atu_port_tb;
     cycle           = 0;
     since_release   = 0;
     offered         = 0;
+    offer_random    = 0;
+    held            = 0;
     next_tag        = 16'h5000;
     mode            = MODE_OFF;
     shared_percent  = 50;
@@ -414,10 +418,12 @@ module atu_port_tb;
     bit       found;
     found = 0;
     if (directed.size() > 0) begin
-      request = directed.pop_front();
-      found   = 1;
-    end else if (mode != MODE_OFF && chance(request_percent)) begin
-      found = make_header(request);
+      request      = directed.pop_front();
+      found        = 1;
+      offer_random = 0;
+    end else if (mode != MODE_OFF && !u_ring.commit_waiting(0) && chance(request_percent)) begin
+      found        = make_header(request);
+      offer_random = 1;
     end
     if (found) begin
       for (int attempt = 0; attempt < 65536; attempt++) begin
@@ -758,8 +764,14 @@ module atu_port_tb;
     end
   endfunction
 
+  // A random header is checked against the decoders current at its making,
+  // so a decoder commit waits until it has been taken, and no new one is made
+  // while a commit waits. The hold lasts one clock edge past the handshake,
+  // so that the checker takes the header before the commit begins a new
+  // version.
   always @(posedge clk) begin
     cycle++;
+    held = offered && offer_random;
     if (rst_n === 1'b1) begin
       since_release++;
       if (since_release <= 2) begin
@@ -778,6 +790,7 @@ module atu_port_tb;
     if (!offered) begin
       next_offer();
     end
+    store_hold[0] = held || (offered && offer_random);
     if (snoops.size() == 0 && snoop_percent > 0 && chance(snoop_percent)) begin
       void'(queue_snoop(random_snoop()));
     end

@@ -393,12 +393,14 @@ package atu_tb_pkg;
   int          entry_records [STORES][ENTRIES];
   window_t     windows       [STORES][WINDOW_COUNT];
   bit          table_busy    [STORES];
+  bit          store_hold    [STORES];
 
   function automatic void store_clear();
     for (int s = 0; s < STORES; s++) begin
       version_done[s] = 0;
       version_head[s] = 0;
       table_busy[s]   = 0;
+      store_hold[s]   = 0;
       for (int n = 0; n < DECODER_SLOTS; n++) begin
         staging[s][n] = '0;
         for (int f = 0; f < 4; f++) begin
@@ -612,6 +614,10 @@ package atu_tb_pkg;
 
   function automatic bit table_access(input logic [15:0] address);
     return address >= REG_ENTRY && address < REG_RAW + 16'd1024;
+  endfunction
+
+  function automatic bit decoder_commit(input logic [15:0] address);
+    return address < REG_WINDOW && address[3:0] == 4'd4;
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -235,10 +235,12 @@ module atu_tb_ring
     running  = 0;
   endfunction
 
+  // A decoder commit to a held store waits, because it may move a header
+  // that is offered but not yet taken to another entry.
   function automatic void serve();
     packet_t response;
     if (!running) begin
-      if (commands.size() > 0) begin
+      if (commands.size() > 0 && !(commit_waiting(commands[0].port) && store_hold[commands[0].port])) begin
         start(commands.pop_front());
       end
       return;
@@ -281,6 +283,11 @@ module atu_tb_ring
     command.check   = check;
     commands.push_back(command);
     return posted;
+  endfunction
+
+  function automatic bit commit_waiting(input int port);
+    return !running && commands.size() > 0 && commands[0].write && commands[0].port == port && port >= 0 &&
+           decoder_commit(commands[0].address);
   endfunction
 
   task automatic wait_for(input int ticket);
