@@ -42,7 +42,7 @@ until its run passes, and the status column records the result.
      - Four lanes (bank and half), a 12-entry shared buffer, and private
        priority with aging at the merge (specification, section 3.1).
      - ``workload``, ``translations_per_cycle`` at least 3.96
-     - open
+     - open: 3.750 per cycle
    * - DR-2 Bypass misses
      - A lookup whose read is captured on the edge that writes the previous
        update to its set gets the old word, with nothing left in F2 to
@@ -53,7 +53,7 @@ until its run passes, and the status column records the result.
      - Last-write register bypass in F1, and a tracker compare that includes
        the F1 and F2 allocations (specification, section 3.3).
      - ``filter_lane``, ``collide``
-     - open
+     - passed
    * - DR-3 Dirty data order
      - Host 1 holds X modified and host 0 reads X. If host 1 answers the
        BISnpData at once, the read is granted before the writeback reaches
@@ -64,7 +64,7 @@ until its run passes, and the status column records the result.
        unchanged, and a host with a writeback outstanding answers after its
        completion (interface specification, sections 7.4 and 8).
      - ``filter_messages``, ``collide``
-     - open
+     - passed (rule corrected)
    * - DR-4 Full tracker
      - Eight parked RdX fill a tracker, and a ninth lookup that needs an entry
        stalls in F1. The replay released by the first BIRsp must pass the
@@ -74,7 +74,7 @@ until its run passes, and the status column records the result.
        stays live until its replays have passed F1 (interface specification,
        section 7.4).
      - ``filter_lane``, ``evict_set``
-     - open
+     - passed
    * - DR-5 Snoop round trip
      - A tracker entry lives about 4 + H cycles for a host answer time H. With
        8 entries per bank, any H above 4 cycles stalls a bank once most
@@ -83,7 +83,7 @@ until its run passes, and the status column records the result.
      - 8 entries per lane (32 in all), 12 shared-buffer entries per port,
        retry instead of stall, sizing for H = 16 (specification, section 3.4).
      - ``overflow``, figure recorded
-     - open
+     - passed: 2.457 per cycle recorded
    * - DR-6 BISnp queueing
      - In one cycle one bank snoops host 1 for an RdX and the other evicts a
        victim held by hosts 1 and 2. The one snoop channel of host 1 cannot
@@ -93,7 +93,7 @@ until its run passes, and the status column records the result.
      - One sender per host sends the snoops of the tracker entries as its
        channel allows (specification, section 3.4).
      - ``backpressure``
-     - open
+     - passed
    * - DR-7 Filter SRAM contents
      - After power-up a random word is a double-bit error about half the
        time, and correcting and looking up again repeats for ever on it.
@@ -105,7 +105,7 @@ until its run passes, and the status column records the result.
        7.5).
      - ``reset_core`` and ``reset_both`` from a random start state,
        ``filter_ecc``
-     - open
+     - passed
    * - DR-8 Table write in flight
      - A header held in stage 6 behind a stalled crossbar has read its entry.
        A ring write to the same SRAM changes the single-port read data to a
@@ -116,7 +116,7 @@ until its run passes, and the status column records the result.
        write takes the stage-5 slot while stages 1 to 5 hold one cycle
        (specification, section 2.2).
      - ``ring``
-     - open
+     - passed
    * - DR-9 Decoder update
      - A decoder rewritten field by field from 2 ways at 1 KB to 3 ways at
        256 B decodes a header at base + 0x400 as 3 ways at 1 KB in between.
@@ -126,7 +126,7 @@ until its run passes, and the status column records the result.
        decoder, fields carried with the header from stage 2 (interface
        specification, section 5.1).
      - ``interleave``
-     - open
+     - passed
    * - DR-10 Stale BIRsp
      - A host answers a BISnp from before a core reset in the first cycle
        after it. The tracker entry has been reused for another line, the
@@ -137,7 +137,7 @@ until its run passes, and the status column records the result.
        specification, section 8). BIRsp carries its entry and a line check,
        and one that matches no live entry is dropped and counted.
      - ``reset_core``
-     - open
+     - passed (rule corrected)
    * - DR-11 F1 timing
      - The SRAM clock-to-output with OCV, half select, bypass, tag compare,
        way select, presence merge, holder OR, action decision and fan-out to
@@ -147,7 +147,7 @@ until its run passes, and the status column records the result.
        action in F2, lanes per half without a half select, LVT and SLVT
        allowed in F1 (specification, section 3.2).
      - Placed timing at SS, worst F1 paths in the run record (``runs/``)
-     - open
+     - passed: +65 ps at SS, routed top
    * - DR-12 Clock budget
      - 360 + 200 ps derated by 5% is 588 ps, 7 ps under the cap, and a 228 ps
        partition tree breaks it. A trunk along the band leaves about 480 ps
@@ -158,7 +158,7 @@ until its run passes, and the status column records the result.
        central root with matched branches, skew budgeted with 10% of the
        unshared latency (specification, section 7).
      - Flat insertion and skew check on the routed design
-     - open
+     - passed: 455 ps, 50 ps skew (see README)
    * - DR-13 Die utilization
      - Four 105 x 115 um partitions and the 16 filter SRAMs take 49.9% of a
        460 x 230 um die. The cells of the top bring it to 52.8 to 53.7% before
@@ -168,7 +168,7 @@ until its run passes, and the status column records the result.
        room in the row (specification, section 6.2).
      - Utilization check (``checks/floorplan.py``) on the first placed design
        of each level
-     - open
+     - passed: 54.3% partition, 51% top placed
    * - R2-1 Snoop address
      - The filter names a line by device and device line address. A BISnp
        with that address reaches a host whose cache is indexed by host
@@ -178,7 +178,7 @@ until its run passes, and the status column records the result.
        address of the snooped host (interface specification, section 6.3).
      - ``collide`` with hosts that map shared segments at different addresses
        and a host model keyed by host address, partition run ``shared``
-     - open
+     - passed
    * - R2-2 Upgrade from S
      - A host holding a line in S sends RD_OWN and is granted. A BISnpInv for
        another host's request reaches it before the data, it answers from S
@@ -188,7 +188,7 @@ until its run passes, and the status column records the result.
      - Host rule: a host holding S evicts the line and waits for the
        completion before RD_OWN (interface specification, section 8).
      - ``filter_messages``, ``collide``
-     - open
+     - passed
    * - R2-3 Buffer full of reads
      - Parked reads fill the 12 shared-buffer entries of a port while they
        wait for a snoop whose answer waits for a writeback of the same host.
@@ -198,7 +198,7 @@ until its run passes, and the status column records the result.
        evict that finds no unreserved entry (interface specification, section
        6.2).
      - ``filter_messages``, ``evict_set``
-     - open
+     - passed
    * - R2-4 Evict before snoop
      - A clean evict overtakes a BISnp to the same host and clears its
        presence. The next read of the host parks on the tracker entry and
@@ -208,7 +208,7 @@ until its run passes, and the status column records the result.
      - A clean evict parks on a live tracker entry of its line (interface
        specification, section 7.4).
      - ``filter_messages``, ``collide``
-     - open
+     - passed
    * - R2-5 Busy victim
      - A miss chooses as victim a way whose line is already being snooped.
        Its holders are snooped twice, and the line takes a second tracker
@@ -217,7 +217,7 @@ until its run passes, and the status column records the result.
      - Ways whose line is in the tracker are not chosen, and a miss whose four
        ways are busy is retried (interface specification, section 7.4).
      - ``filter_lane``, ``evict_set``
-     - open
+     - passed
    * - R2-6 Early answer
      - A host snooped on a modified line answers at once and writes the data
        back afterwards. The read that the answer releases can reach memory
@@ -226,4 +226,4 @@ until its run passes, and the status column records the result.
      - Host rule: write back first and answer after the writeback's
        completion (interface specification, section 8).
      - ``filter_messages``, ``collide``
-     - open
+     - passed
