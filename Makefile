@@ -222,7 +222,7 @@ check-floorplan: $(BUILD)/4_place.odb
 
 # Sign-off groups run on every landing. The mutant runs are many short
 # simulations, so they get most of the machine.
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_CPUS   ?= 0-11
 BENCH_JOBS   ?= 12
 
@@ -292,10 +292,22 @@ signoff-full:
 	$(MAKE) LEVEL=$(LEVEL) gds
 	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)_full -j $(THREADS)
 
+# Every step runs; the target fails at the end if any step failed.
+SIGNOFF_STEPS := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
+                 clock-check flat-timing scan-shift four-state correlation \
+                 LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan
+
 signoff:
-	$(MAKE) LEVEL=atu_port views
-	$(MAKE) LEVEL=atu_port signoff-full
-	$(MAKE) LEVEL=atu_slice signoff-full
+	@mkdir -p build/signoff_steps; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  words=$${step//,/ }; log=build/signoff_steps/$${step//[=,]/_}.log; \
+	  if $(MAKE) --no-print-directory $$words > $$log 2>&1; then \
+	    echo "PASS  $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step, last lines of $$log:"; tail -8 $$log | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Checks that sign-off leaves out
