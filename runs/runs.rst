@@ -25,7 +25,13 @@ P3     atu_port   GDS, sign-off    +41.3     0       +7.9    0         0      --
 P4     atu_port   detailed route   --        --      --      0         --     --       57.0    port_outline.rst
 P5     atu_port   GDS, sign-off    +54.2     0       +12.4   0         0      5,410    54.2    port_outline.rst
 T1     atu_slice  global route     -220      --      --      >0        --     --       51.0    top_global_route.rst
+P6     atu_port   GDS, sign-off    +59.9     0       +12.2   0         0      --       54.3    port_outline.rst
+T2     atu_slice  GDS, timing      +65.5     0       +9.5    0         --     --       51.0    top_global_route.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
-``sizing.rst``. P5 is the current partition (16 decoders).
+``sizing.rst``. P6 is the current partition (16 decoders, BISnp parity, the
+partition's negative input hold budget), from the flow of commit
+``691eec7``. T2 is the top after the fixes of run T1, judged by the sign-off
+command's slack, electrical and clocks checks: timing is met in every mode
+and corner, and 29 pins of the scan-enable tree break the slew limit.

@@ -39,3 +39,24 @@ reach every register well within one ``ring_clk`` cycle. The partition's
 inputs get a negative minimum input delay derived from the measured top
 tree, so that the partition pads its inputs inside itself, where it has
 room.
+
+4 Run T2
+========
+
+With both fixes the top routed to GDS. The sign-off command's timing
+checks gave the figures below.
+
+=======================  =================================
+Item                     T2 (sign-off, slack and clocks)
+=======================  =================================
+Setup slack, SS, func    +65.5 ps
+Hold slack, FF           +9.5 ps
+Setup slack, SS, shift   +741 ps
+Clock latency, skew      409 ps, 33 ps (top registers)
+Electrical               29 pins over the 320 ps slew limit
+                         on the scan-enable tree (worst
+                         1.274 ns at SS)
+=======================  =================================
+
+The scan-enable tree at the top drives long wires between the partitions'
+west and east edges with too few buffers. It is listed as open.

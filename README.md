@@ -11,7 +11,7 @@ lanes on sixteen `fakeregfile_128x64`) in the south band.
 
 ![Routed top level](doc/figures/atu_slice_final.png)
 
-The routed top (547.6 x 273.8 um): the four partitions along the north edge,
+The routed top (551.5 x 275.7 um): the four partitions along the north edge,
 the crossbar buses running south, the filter and its SRAMs in the centre.
 
 ## Status
@@ -20,7 +20,10 @@ The design is **not signed off**. No level has a SIGNOFF PASS yet; every miss is
 listed with its figure in `signoff/pending` and below. The figures in this
 file come from the runs made on the layouts of commit `691eec7` and the sign-off
 command's reports of those runs (partition: whole run; top: slack, electrical
-and clocks), and from the benches of the latest commit.
+and clocks), and from the benches of the latest commit. The RTL is frozen at
+commit `c6119a3` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The top's whole
+sign-off run had not ended when these figures were written, so its other
+checks (power, IR drop, DRC, LVS, gate simulation) are not yet judged.
 
 | Target | Limit | atu_port | atu_slice |
 |---|---|---|---|
@@ -29,7 +32,7 @@ and clocks), and from the benches of the latest commit.
 | Setup slack, SS, shift | >= 0 | +758 ps | +741 ps |
 | Clock insertion, flat, SS | <= 595 ps | 185 ps (partition alone) | 455 ps (own check, see below) |
 | Clock skew, flat | <= 100 ps | 21 ps | 50 ps (own check) |
-| Utilization | 54% / 52% | 54.3% | 52% (placed, own check) |
+| Utilization | 54% / 52% | 54.3% | 51% (placed) |
 | Logic cells | planned 25,000 / 16,000 | 25,004 | 43,014 (filter lanes; limit 48,000) |
 | Static IR drop | 1.0% / 2.0% | 0.17% | not yet measured |
 | DRC, router violations | 0 | 0, 0 | not yet run |
@@ -45,8 +48,6 @@ Open items:
   lookups per cycle with no retries. Lowering the output aging limit made it
   worse (3.356 at 2 cycles, 3.550 at 4), so the fix lies in the buffer's size or
   the snoop round trip.
-- The partition's gate simulation fails one bench guard on the synthesized
-  netlist only (interleave run); the RTL and the routed netlist pass.
 - The top's scan-enable tree breaks the slew limit at 29 pins.
 - The estimated per-layer R and C are still the platform's values: M2
   resistance is 42% and M4 capacitance 33% above OpenRCX extraction, against a
