@@ -154,8 +154,8 @@ top, on extracted wires, are listed below.
 ======  =====================  =========================  ========
 Corner  Top reference, early   Partition registers, mean  Offset
 ======  =====================  =========================  ========
-SS      375.4 ps               412.4 ps (``u_port2``)     37.0 ps
-FF      250.1 ps               277.8 ps (``u_port0``)     27.7 ps
+SS      373.5 ps               410.9 ps (``u_port2``)     37.4 ps
+FF      249.8 ps               276.0 ps (``u_port2``)     26.2 ps
 ======  =====================  =========================  ========
 
 The offset moves by some 10 ps from one layout to the next, with the register
@@ -164,7 +164,7 @@ between 24 and 43 ps at SS over the layouts of the top so far. The first
 measured offset, 33 ps, plus 10 ps for the matching of the branches, was
 rounded up to 45 ps. With the partition's own hold margin (13 ps on estimated
 and 5 ps on extracted wires) this covers the range seen. On the finished top
-the host inputs keep at least 35 ps of hold slack at FF and 109 ps at SS, and
+the host inputs keep at least 37 ps of hold slack at FF and 104 ps at SS, and
 the top adds no hold buffer on them. The sign-off configuration of the
 partition holds the same figure as the least input delay of these ports.
 

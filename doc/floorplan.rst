@@ -357,8 +357,8 @@ southwest corner and then east to the root, at the middle of the die and
 midway between the filter SRAMs and the partition row. From the root,
 branches of BUFx12f cells run to the ``clk`` pin of each partition, at the
 middle of its south edge, and to the centre of the top's own registers. The
-trunk and the branches have a buffer at least every 80 um, and their wires
-are routed on M6 and M7. Below the end of the filter branch, the tree builder
+buffers of the trunk and the branches stand at most 80 um apart, and their
+wires are routed on M6 and M7. Below the end of the filter branch, the tree builder
 makes the tree of the top's registers and clock gates with the cells and
 limits of the partition, and the SRAM clock pins are hung on it as in the
 partition. ``ring_clk`` has an ordinary tree from its pin.
@@ -381,9 +381,9 @@ early and late, are listed below.
 Point                                  Arrival at SS
 =====================================  ===============
 Root                                   133 ps
-``clk`` pins of the partitions         238 to 252 ps
-Registers of the partitions, mean      394 to 408 ps
-Registers of the top, mean             405 ps
+``clk`` pins of the partitions         234 to 250 ps
+Registers of the partitions, mean      390 to 407 ps
+Registers of the top, mean             402 ps
 =====================================  ===============
 
 9 Checks

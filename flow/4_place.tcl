@@ -47,14 +47,28 @@ global_placement -timing_driven -density $place_density
 # Buffering and repair
 # ---------------------------------------------------------------------------
 
-# A port wired to partition pins alone keeps no buffer of its own. The
-# partition buffers its own ports, and the top has no rows along its north
-# edge, so such a buffer would stand far from both pins.
+# A port on the north edge wired to partition pins alone keeps no buffer of
+# its own. The partition buffers its own ports, and the top has no rows in
+# its north margin, so such a buffer would stand far from both pins. Ports
+# on the other edges have rows beside them and keep their buffers.
 set block [ord::get_db_block]
+set row_top 1e30
+if {[info exists partition_master]} {
+  set row_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+  }
+}
 set feedthroughs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {$pin_y <= $row_top} {
     continue
   }
   set to_blocks 1
@@ -78,7 +92,7 @@ foreach name $feedthroughs {
     }
   }
 }
-puts "place: [llength $feedthroughs] ports wired to partition pins alone, [llength $port_buffers] port buffers taken out"
+puts "place: [llength $feedthroughs] north ports wired to partition pins alone, [llength $port_buffers] port buffers taken out"
 if {[llength $port_buffers] > 0} {
   remove_buffers {*}$port_buffers
 }

@@ -163,12 +163,18 @@ proc scan_swap_growth {} {
 # ---------------------------------------------------------------------------
 
 # Remove the tie and the port buffers that drove a scan output in the RTL.
+# A net that stays, as at the top, where a partition's scan output drove the
+# port, loses the port's name. A netlist written from the layout would
+# otherwise join it to the port, which then has two drivers.
 proc scan_release_port {block bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return
   }
   $bterm disconnect
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename [regsub {^([^\[]+)} [$bterm getName] {\1_released}]
+  }
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$net getITerms] {
