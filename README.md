@@ -22,8 +22,9 @@ file come from the runs made on the layouts of commit `691eec7` and the sign-off
 command's reports of those runs (partition: whole run; top: slack, electrical
 and clocks), and from the benches of the latest commit. The RTL is frozen at
 commit `c6119a3` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The top's whole
-sign-off run had not ended when these figures were written, so its other
-checks (power, IR drop, DRC, LVS, gate simulation) are not yet judged.
+sign-off run (106 min) gives FAIL: timing, DRC (0), LVS, routing, clocks and
+structure pass; gate simulation, power and IR drop fail, and electrical,
+levels, goals and record are open (`signoff/pending`).
 
 | Target | Limit | atu_port | atu_slice |
 |---|---|---|---|
@@ -35,7 +36,7 @@ checks (power, IR drop, DRC, LVS, gate simulation) are not yet judged.
 | Utilization | 54% / 52% | 54.3% | 51% (placed) |
 | Logic cells | planned 25,000 / 16,000 | 25,004 | 43,014 (filter lanes; limit 48,000) |
 | Static IR drop | 1.0% / 2.0% | 0.17% | not yet measured |
-| DRC, router violations | 0 | 0, 0 | not yet run |
+| DRC, router violations | 0 | 0, 0 | 0, 0 |
 | Translations per cycle | >= 3.96 | | 3.750 (open) |
 | Bench, coverage | all pass, 90% | pass, 99.7% lines | pass, 99.0% lines |
 | Mutants caught | 26 of 30, 14 of 20 | 30, 17 | 27, 18 |
