@@ -145,3 +145,13 @@ scheme = "qualified"
 from   = ["u_ring_node.u_link.access_write", "u_ring_node.u_link.access_addr", "u_ring_node.u_link.access_wdata",
           "u_ring_node.u_access.core_rdata", "u_ring_node.u_access.core_status"]
 reason = "access and answer fields held stable by the ring handshake and taken only after the synchronized request or acknowledge"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload run loads its configuration with the ring at five times its
+# speed unless told otherwise; power needs every clock at or below the
+# constrained rate.
+[power]
+workload = "test=workload +ring_at_speed"

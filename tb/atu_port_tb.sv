@@ -24,11 +24,20 @@ module atu_port_tb;
   longint cycle;
   int     since_release;
 
+  // Both resets start high and fall 100 ps later, before the first clock
+  // edge: the reset synchronizers clear on that falling edge, whatever state
+  // their registers start in, as the level-sensitive clear does in silicon.
+  initial begin
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
   initial begin
     clk        = 1'b0;
     ring_clk   = 1'b0;
-    rst_n      = 1'b0;
-    ring_rst_n = 1'b0;
     period_ns  = 1.0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;

@@ -26,11 +26,20 @@ module atu_slice_tb;
   longint cycle;
   int     since_release;
 
+  // Both resets start high and fall 100 ps later, before the first clock
+  // edge: the reset synchronizers clear on that falling edge, whatever state
+  // their registers start in, as the level-sensitive clear does in silicon.
+  initial begin
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
   initial begin
     clk        = 1'b0;
     ring_clk   = 1'b0;
-    rst_n      = 1'b0;
-    ring_rst_n = 1'b0;
     period_ns  = 1.0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
@@ -1150,8 +1159,12 @@ module atu_slice_tb;
     return descriptor;
   endfunction
 
+  // +ring_at_speed keeps the ring at its own period throughout, as the power
+  // run needs: no clock may run faster there than the constraints time it.
   task automatic ring_fast();
-    ring_half = FAST_HALF;
+    if (!$test$plusargs("ring_at_speed")) begin
+      ring_half = FAST_HALF;
+    end
   endtask
 
   task automatic ring_spec();
