@@ -141,8 +141,8 @@ registers. The top clocks the partition's registers later than the register
 that these budgets refer to, so an input can change before the partition's
 mean clock arrival. The minimum input delay of these ports is therefore
 -45 ps, in both modes. The partition's own hold repair then pads them inside
-the partition, where there is room, and the top adds no hold buffers in its
-3 um north margin.
+the partition, where there is room. The top's port buffers in its north band
+add their delay to this margin.
 
 The figure comes from the top's clock tree. For each partition and corner,
 the offset is the clock arrival at the partition's ``clk`` pin, midway

@@ -130,7 +130,8 @@ SRAM (bank)         Orient  x            y
 --------------
 
 The partitions ``u_port0`` to ``u_port3`` stand in a row from west to east,
-all R0, with their north edges 3 um below the north edge of the die. The row is
+all R0, with their north edges 8 um below the north edge of the die. The band
+above them holds 17 rows for the buffers of the host ports. The row is
 centred on the die, and the partitions are spaced by 10 um channels, rounded
 up to the track grid (10.044 um with the held outline). The specification
 allows at most 12 um.
@@ -401,7 +402,7 @@ Utilization         Within 48 to 54% after placement and 52 to 56% when routed
 Keep-outs           No standard cell within 2.16 um of a macro
 Pin sides           Every port on the edge, span and layer of its rule
 Macro orientation   Partition SRAMs MY and flush west, or R0 and flush east.
-                    Partitions R0, 3 um under the north edge. Lane SRAMs MY
+                    Partitions R0, 8 um under the north edge. Lane SRAMs MY
                     in the west column and R0 in the east column. Every macro
                     on the 0.048 um track grid in y
 Channel widths      Top only: at most 12 um between partitions

@@ -47,63 +47,13 @@ global_placement -timing_driven -density $place_density
 # Buffering and repair
 # ---------------------------------------------------------------------------
 
-# A port on the north edge wired to partition pins alone keeps no buffer of
-# its own. The partition buffers its own ports, and the top has no rows in
-# its north margin, so such a buffer would stand far from both pins. Ports
-# on the other edges have rows beside them and keep their buffers.
-set block [ord::get_db_block]
-set row_top 1e30
-if {[info exists partition_master]} {
-  set row_top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} {
-      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
-    }
-  }
-}
-set feedthroughs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  if {$pin_y <= $row_top} {
-    continue
-  }
-  set to_blocks 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set to_blocks 0
-    }
-  }
-  if {$to_blocks} {
-    lappend feedthroughs [$bterm getName]
-  }
-}
-
+# Every port keeps a buffer of its own, at the top in the band of rows
+# between the die's north edge and the partition row as well. The repairs
+# after the clock tree otherwise move loads ahead of it, as they did with
+# the reset synchronizers behind ring_rst_n.
 buffer_ports -inputs -outputs
-
-set port_buffers {}
-foreach name $feedthroughs {
-  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend port_buffers [[$iterm getInst] getName]
-    }
-  }
-}
-puts "place: [llength $feedthroughs] north ports wired to partition pins alone, [llength $port_buffers] port buffers taken out"
-if {[llength $port_buffers] > 0} {
-  remove_buffers {*}$port_buffers
-}
-
-# Every other port keeps a buffer of its own. The repairs after the clock
-# tree otherwise move loads ahead of it, as they did with the reset
-# synchronizers behind ring_rst_n.
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  if {[get_name $port] ni $feedthroughs} {
-    set_dont_touch [get_nets -of_objects $port]
-  }
+  set_dont_touch [get_nets -of_objects $port]
 }
 estimate_parasitics -placement
 repair_design

@@ -37,8 +37,9 @@ set macro_snap       2.160
 # ---------------------------------------------------------------------------
 
 # Partitions in a row along the north edge, west to east by instance name.
+# The north space holds rows for the buffers of the host ports above them.
 set partition_master      atu_port
-set partition_north_space 3.0
+set partition_north_space 8.0
 set partition_channel     10.0
 set partition_side_space  5.0
 set channel_max           12.0

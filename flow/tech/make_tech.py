@@ -179,28 +179,41 @@ def resolve(word, name, quantity, platform_layers, platform_wires, rules):
 def rc_lines(table_path, platform):
     platform_layers, platform_wires = read_set_rc(platform / "setRC.tcl")
     rules = read_rules_resistance(platform / "rcx_patterns.rules")
-    layers, vias, wires = [], [], []
+    rows = {}
     for number, line in enumerate(table_path.read_text().splitlines(), 1):
         words = line.split("#")[0].split()
         if not words:
             continue
-        if len(words) != 3:
-            fail(f"layer_rc.tsv:{number}: three columns expected")
-        name, resistance, capacitance = words
-        resistance = resolve(resistance, name, "resistance", platform_layers, platform_wires, rules)
-        capacitance = resolve(capacitance, name, "capacitance", platform_layers, platform_wires, rules)
-        if name in ("signal", "clock"):
-            wires.append(f"set_wire_rc -{name:<7} -resistance {resistance} -capacitance {capacitance}")
-        elif name.startswith("V"):
-            vias.append(f"set_layer_rc -via {name}   -resistance {resistance}")
-        else:
-            layers.append(f"set_layer_rc -layer {name} -resistance {resistance} -capacitance {capacitance}")
-    wanted = {f"M{level}" for level in range(1, 10)}
-    if {line.split()[2] for line in layers} != wanted:
-        fail("layer_rc.tsv: M1 to M9 each need one row")
-    if len(wires) != 2:
-        fail("layer_rc.tsv: signal and clock each need one row")
-    return layers, vias, wires
+        if len(words) != 4:
+            fail(f"layer_rc.tsv:{number}: four columns expected")
+        level, name, resistance, capacitance = words
+        if name in rows.get(level, {}):
+            fail(f"layer_rc.tsv:{number}: a second row for {name} of {level}")
+        rows.setdefault(level, {})[name] = (resistance, capacitance)
+    if "all" not in rows:
+        fail("layer_rc.tsv: no rows for all levels")
+
+    tables = {}
+    for level in rows:
+        merged = dict(rows["all"])
+        merged.update(rows[level])
+        layers, vias, wires = [], [], []
+        for name, (resistance, capacitance) in merged.items():
+            resistance = resolve(resistance, name, "resistance", platform_layers, platform_wires, rules)
+            capacitance = resolve(capacitance, name, "capacitance", platform_layers, platform_wires, rules)
+            if name in ("signal", "clock"):
+                wires.append(f"set_wire_rc -{name:<7} -resistance {resistance} -capacitance {capacitance}")
+            elif name.startswith("V"):
+                vias.append(f"set_layer_rc -via {name}   -resistance {resistance}")
+            else:
+                layers.append(f"set_layer_rc -layer {name} -resistance {resistance} -capacitance {capacitance}")
+        wanted = {f"M{index}" for index in range(1, 10)}
+        if {line.split()[2] for line in layers} != wanted:
+            fail(f"layer_rc.tsv: M1 to M9 each need one row ({level})")
+        if len(wires) != 2:
+            fail(f"layer_rc.tsv: signal and clock each need one row ({level})")
+        tables[level] = (layers, vias, wires)
+    return tables
 
 
 # ----------------------------------------------------------------------------
@@ -287,13 +300,16 @@ def main():
     libs = {role: liberty(platform, out, corner) for role, corner in CORNERS.items()}
 
     # Wire values
-    layers, vias, wires = rc_lines(HERE / "layer_rc.tsv", platform)
-    rc = header("rc.tcl", "wire values for estimation")
-    rc += "# Values from flow/tech/layer_rc.tsv; units kohm/um and fF/um.\n\n"
-    rc += "# Layers\n" + "\n".join(layers) + "\n\n"
-    rc += "# Vias\n" + "\n".join(vias) + "\n\n"
-    rc += "# Net classes\n" + "\n".join(wires) + "\n"
-    write(out / "rc.tcl", rc)
+    for stale in out.glob("rc_*.tcl"):
+        stale.unlink()
+    for level, (layers, vias, wires) in rc_lines(HERE / "layer_rc.tsv", platform).items():
+        name = "rc.tcl" if level == "all" else f"rc_{level}.tcl"
+        rc = header(name, "wire values for estimation")
+        rc += "# Values from flow/tech/layer_rc.tsv; units kohm/um and fF/um.\n\n"
+        rc += "# Layers\n" + "\n".join(layers) + "\n\n"
+        rc += "# Vias\n" + "\n".join(vias) + "\n\n"
+        rc += "# Net classes\n" + "\n".join(wires) + "\n"
+        write(out / name, rc)
 
     # Margins
     margins = header("margins.tcl", "setup margin per stage, in ps")
@@ -323,6 +339,8 @@ def main():
         f"    {level:<9} {{{low} {high}}}" for level, (low, high) in SUPPLY_LAYERS.items()) + " \\\n]\n\n"
     tech += "# Margins and wire values\n"
     tech += "set rc_tcl $tech_dir/rc.tcl\n"
+    tech += ("if {[info exists ::env(LEVEL)] && [file exists $tech_dir/rc_$::env(LEVEL).tcl]} {\n"
+             "    set rc_tcl $tech_dir/rc_$::env(LEVEL).tcl\n}\n")
     tech += "source $tech_dir/margins.tcl\n\n"
     tech += ("# Wire values need the technology's layers. A stage that sources this file\n"
              "# before read_lef sources $rc_tcl again after it.\n")
