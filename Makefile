@@ -152,8 +152,10 @@ $(BUILD)/7_final.png: $(BUILD)/7_final.odb flow/picture.tcl
 
 ifeq ($(LEVEL),atu_port)
 
-# Views come from the furthest stage that has been built, placement at least.
-VIEW_SOURCE := $(or $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_final,$(BUILD)/$(stage).odb))),$(BUILD)/4_place.odb)
+# Views come from the final layout, which is built first if needed.
+# VIEW_STAGE=4_place gives the top early views of the placed partition.
+VIEW_STAGE  ?= 7_final
+VIEW_SOURCE := $(BUILD)/$(VIEW_STAGE).odb
 
 VIEW_ENV := VIEW_DB=$(VIEW_SOURCE) VIEW_SDC=$(BUILD)/8_views.sdc
 
@@ -284,13 +286,17 @@ ci:
 SIGNOFF_OUT   = build/signoff_$(subst atu_,,$(LEVEL))
 SIGNOFF_QUICK = slack,electrical,clocks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the recorded figures; the file is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff-quick:
 	$(MAKE) LEVEL=$(LEVEL) gds
 	$(PIN) signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_QUICK) --out $(SIGNOFF_OUT)_quick -j $(THREADS)
 
 signoff-full:
 	$(MAKE) LEVEL=$(LEVEL) gds
-	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)_full -j $(THREADS)
+	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)_full -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every step runs; the target fails at the end if any step failed.
 SIGNOFF_STEPS := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
