@@ -295,16 +295,18 @@ crossbar header or one completion. Completions leave in acceptance order.
 -----------------
 
 A header whose descriptor is shared and that passes every check is parked in
-the port's 12-entry shared buffer and sent on ``sf_req``, oldest first, one per
-cycle. A grant moves it to the output. A retry makes it eligible for
-``sf_req`` again. Granted headers leave on ``xbar`` oldest grant first. At the
-output, private headers have priority, except that a granted header that has
-waited 8 cycles or more goes first.
+the port's 15-entry shared buffer and sent on ``sf_req``, oldest first, one
+per cycle. A grant moves it to the output. A retry makes it eligible for
+``sf_req`` again. A header parked while no older header waits and while
+``sf_req`` is free is presented on ``sf_req`` in the next cycle. Granted
+headers leave on ``xbar`` oldest grant first. At the output, private headers
+have priority, except that a granted header that has waited 32 cycles or more
+goes first (the aging limit).
 
 6.2 Buffer reservation
 ----------------------
 
-Two of the 12 entries are kept for writebacks, because a host may have to
+Two of the 15 entries are kept for writebacks, because a host may have to
 complete a writeback before it can answer the snoop that its parked reads
 wait for. A RD_SHARED, RD_OWN or EVICT header that finds two or fewer free
 entries is answered with a RETRY completion and is not sent to the filter.

@@ -119,17 +119,38 @@ hardware.
 ----------------------------------
 
 A header whose descriptor is shared, and that passes its checks in stage 7,
-enters the 12-entry shared buffer (interface specification, section 6). The
+enters the 15-entry shared buffer (interface specification, section 6). The
 buffer sends one request per cycle on ``sf_req`` and takes up to four answers
 per cycle on ``sf_gnt``, one from each filter lane, in any order. A granted
 header joins the output at stage 8, where private headers go first until a
-granted header has waited the aging limit.
+granted header has waited the aging limit of 32 cycles.
+
+The buffer's size and the aging limit follow from the sustained workload, in
+which each port parks a shared header about every second cycle. A header that
+needs a snoop stays about 43 cycles from parking to output, 16 of them at the
+host, and one that needs none about 12. The table below gives the slice's
+translations per cycle on that workload (top testbench, seeds 1 to 6). With
+12 entries the buffer fills and reads get RETRY completions, and a short aging
+limit stalls the input whenever a grant ages.
+
+=========  ============  ======================
+Entries    Aging limit   Translations per cycle
+=========  ============  ======================
+12         8             3.749 to 3.773
+12         32            3.902 to 3.929
+15         8             3.760 to 3.780
+15         16            3.913 to 3.934
+15         32            3.982 to 3.989
+=========  ============  ======================
 
 BISnp from the filter arrive on ``sf_snp``. The reverse map of the interface
 specification, section 6.3, replaces the device line address with the address
 of the line in the host's map, and the snoop leaves on ``bisnp``. BIRsp
-from the host return on ``sf_rsp``. Both paths pass registered skid buffers,
-and the back-invalidate channel of each host stays with its port partition.
+from the host return on ``sf_rsp``. A BISnp taken on ``sf_snp`` leaves on
+``bisnp`` 5 cycles later while ``bisnp_ready`` is high, passing a registered
+skid buffer at each end. A BIRsp taken on ``birsp`` is presented on ``sf_rsp``
+in the next cycle. The back-invalidate channel of each host stays with its
+port partition.
 
 3 Snoop filter
 ==============

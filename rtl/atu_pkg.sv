@@ -10,12 +10,12 @@ package atu_pkg;
 
   localparam int HOSTS           = 4;
   localparam int LANES           = 4;
-  localparam int SHARED_ENTRIES  = 12;
+  localparam int SHARED_ENTRIES  = 15;
   localparam int WB_RESERVED     = 2;
   localparam int TRACKER_ENTRIES = 8;
   localparam int WINDOWS         = 16;
   localparam int TABLE_ENTRIES   = 1024;
-  localparam int AGE_LIMIT       = 8;
+  localparam int AGE_LIMIT       = 32;
   localparam int SCAN_CHAINS     = 8;
 
   // ---------------------------------------------------------------------------

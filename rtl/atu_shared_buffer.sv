@@ -29,8 +29,9 @@ module atu_shared_buffer
   input  logic [3:0]   sf_gnt_retry
 );
 
-  localparam int ENTRIES = SHARED_ENTRIES;
-  localparam int PAIRS   = ENTRIES * (ENTRIES - 1) / 2;
+  localparam int ENTRIES  = SHARED_ENTRIES;
+  localparam int AGE_BITS = $clog2(AGE_LIMIT);
+  localparam int PAIRS    = ENTRIES * (ENTRIES - 1) / 2;
 
   typedef enum logic [1:0] {
     FREE,
@@ -45,7 +46,7 @@ module atu_shared_buffer
   endfunction
 
   state_t           state [ENTRIES];
-  logic [2:0]       age   [ENTRIES];
+  logic [AGE_BITS-1:0] age [ENTRIES];
   logic [127:0]     entry [ENTRIES];
   logic [PAIRS-1:0] park_order;
   logic [PAIRS-1:0] grant_order;
@@ -61,6 +62,8 @@ module atu_shared_buffer
   logic [ENTRIES-1:0] popped;
   logic [ENTRIES-1:0] aged;
   logic               request_load;
+  logic               request_direct;
+  logic [3:0]         park_tag;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -72,6 +75,13 @@ module atu_shared_buffer
 
   // Lowest free entry
   assign park_slot = free & (~free + ENTRIES'(1));
+
+  always_comb begin
+    park_tag = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      park_tag |= {4{park_slot[e]}} & 4'(e);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Age order
@@ -155,8 +165,11 @@ module atu_shared_buffer
   // Entry state
   // ---------------------------------------------------------------------------
 
-  assign request_load = ~sf_req_valid | sf_req_ready;
-  assign popped       = head & {ENTRIES{granted_pop}};
+  // A header parked while no older one waits or is retried is requested in
+  // the same cycle
+  assign request_load   = ~sf_req_valid | sf_req_ready;
+  assign request_direct = request_load & park_valid & ~|waiting & ~|retry_now;
+  assign popped         = head & {ENTRIES{granted_pop}};
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -166,7 +179,7 @@ module atu_shared_buffer
         case (state[e])
           FREE: begin
             if (park_valid && park_slot[e]) begin
-              state[e] <= WAITING;
+              state[e] <= request_direct ? REQUESTED : WAITING;
             end
           end
           WAITING: begin
@@ -191,13 +204,13 @@ module atu_shared_buffer
     end
   end
 
-  // Cycles since the grant, saturating at 7
+  // Cycles since the grant, saturating at AGE_LIMIT - 1
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (grant_now[e]) begin
-        age[e] <= 3'd0;
-      end else if (granted[e] && age[e] != 3'd7) begin
-        age[e] <= age[e] + 3'd1;
+        age[e] <= '0;
+      end else if (granted[e] && age[e] != AGE_BITS'(AGE_LIMIT - 1)) begin
+        age[e] <= age[e] + 1'b1;
       end
     end
   end
@@ -237,9 +250,13 @@ module atu_shared_buffer
 
   // Message: {0, dla = dpa[51:6], dev, tag, class = op[1:0]}
   always_comb begin
-    request_msg = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      request_msg |= {64{oldest_waiting[e]}} & {3'd0, entry[e][51:6], entry[e][80:72], 4'(e), entry[e][53:52]};
+    if (|waiting) begin
+      request_msg = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        request_msg |= {64{oldest_waiting[e]}} & {3'd0, entry[e][51:6], entry[e][80:72], 4'(e), entry[e][53:52]};
+      end
+    end else begin
+      request_msg = {3'd0, park_hdr[51:6], park_hdr[80:72], park_tag, park_hdr[53:52]};
     end
   end
 
@@ -247,7 +264,7 @@ module atu_shared_buffer
     if (!rst_n) begin
       sf_req_valid <= 1'b0;
     end else if (request_load) begin
-      sf_req_valid <= |waiting;
+      sf_req_valid <= (|waiting) | request_direct;
     end
   end
 
@@ -261,12 +278,13 @@ module atu_shared_buffer
   // Granted headers
   // ---------------------------------------------------------------------------
 
-  // A granted header has waited 8 cycles in the cycle after its age reads 7.
+  // A granted header has waited AGE_LIMIT cycles in the cycle after its age
+  // reads AGE_LIMIT - 1.
   always_comb begin
     granted_hdr = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       granted_hdr |= {128{head[e]}} & entry[e];
-      aged[e]      = granted[e] & (age[e] == 3'd7);
+      aged[e]      = granted[e] & (age[e] == AGE_BITS'(AGE_LIMIT - 1));
     end
   end
 

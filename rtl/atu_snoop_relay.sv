@@ -120,7 +120,7 @@ module atu_snoop_relay
   // Relay pipeline
   // ---------------------------------------------------------------------------
 
-  // Stages a (input register) to e hold together while their last header
+  // Stages a (input register) to d hold together while their last header
   // cannot leave. Each header keeps its type, tracker entry and line check.
 
   logic advance;
@@ -152,7 +152,7 @@ module atu_snoop_relay
   assign a_dla = a_msg[69:24];
 
   // ---------------------------------------------------------------------------
-  // Stage b: window match
+  // Stage b: window match and select
   // ---------------------------------------------------------------------------
 
   // A window matches when 0 <= dla x 64 - dev_base x 4096 < 2^28, that is
@@ -181,31 +181,6 @@ module atu_snoop_relay
     end
   end
 
-  logic               b_valid;
-  logic [14:0]        b_tag;
-  logic [21:0]        b_dla;
-  logic [WINDOWS-1:0] b_match;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-    end else if (advance) begin
-      b_valid <= a_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_tag   <= a_tag;
-      b_dla   <= a_dla[21:0];
-      b_match <= match;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage c: window select
-  // ---------------------------------------------------------------------------
-
   logic [WINDOWS-1:0] first;
   logic [15:0]        chosen_dev_base;
   logic [5:0]         chosen_segment;
@@ -213,7 +188,7 @@ module atu_snoop_relay
   logic [3:0]         chosen_decoder;
 
   // Lowest window wins
-  assign first = b_match & (~b_match + WINDOWS'(1));
+  assign first = match & (~match + WINDOWS'(1));
 
   always_comb begin
     chosen_dev_base = '0;
@@ -228,37 +203,37 @@ module atu_snoop_relay
     end
   end
 
-  logic        c_valid;
-  logic        c_local;
-  logic [14:0] c_tag;
-  logic [21:0] c_dla;
-  logic [15:0] c_dev_base;
-  logic [5:0]  c_segment;
-  logic [3:0]  c_target;
-  logic [3:0]  c_decoder;
+  logic        b_valid;
+  logic        b_local;
+  logic [14:0] b_tag;
+  logic [21:0] b_dla;
+  logic [15:0] b_dev_base;
+  logic [5:0]  b_segment;
+  logic [3:0]  b_target;
+  logic [3:0]  b_decoder;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
+      b_valid <= 1'b0;
     end else if (advance) begin
-      c_valid <= b_valid;
+      b_valid <= a_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      c_local    <= ~|b_match;
-      c_tag      <= b_tag;
-      c_dla      <= b_dla;
-      c_dev_base <= chosen_dev_base;
-      c_segment  <= chosen_segment;
-      c_target   <= chosen_target;
-      c_decoder  <= chosen_decoder;
+      b_local    <= ~|match;
+      b_tag      <= a_tag;
+      b_dla      <= a_dla[21:0];
+      b_dev_base <= chosen_dev_base;
+      b_segment  <= chosen_segment;
+      b_target   <= chosen_target;
+      b_decoder  <= chosen_decoder;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage d: segment offset and interleave spread
+  // Stage c: segment offset and interleave spread
   // ---------------------------------------------------------------------------
 
   // With d = (s << 28) | o and D = (d with its low g bits cleared) << k,
@@ -277,18 +252,18 @@ module atu_snoop_relay
   logic [17:6] selected;
   logic [21:6] raised;
 
-  assign lookup_decoder = c_decoder;
+  assign lookup_decoder = b_decoder;
 
   // o = dla x 64 - dev_base x 4096 modulo 2^28
-  assign offset[27:12] = c_dla[21:6] - c_dev_base;
-  assign offset[11:6]  = c_dla[5:0];
+  assign offset[27:12] = b_dla[21:6] - b_dev_base;
+  assign offset[11:6]  = b_dla[5:0];
 
   assign by_three    = (lookup_ways >= 3'd5);
   assign k           = by_three ? (lookup_ways - 3'd5) : lookup_ways;
   assign g           = 4'd8 + {1'b0, lookup_gran};
-  assign device      = {4'd0, c_segment, offset};
-  assign low_target  = c_target & ((4'd1 << k) - 4'd1);
-  assign high_target = c_target >> k;
+  assign device      = {4'd0, b_segment, offset};
+  assign low_target  = b_target & ((4'd1 << k) - 4'd1);
+  assign high_target = b_target >> k;
 
   always_comb begin
     for (int b = 6; b < 38; b++) begin
@@ -300,14 +275,51 @@ module atu_snoop_relay
   assign selected = {8'd0, low_target} << (g - 4'd6);
   assign raised   = {12'd0, high_target} << (g + {1'b0, k} - 4'd6);
 
+  logic        c_valid;
+  logic        c_local;
+  logic [14:0] c_tag;
+  logic [23:0] c_base;
+  logic        c_by_three;
+  logic [37:6] c_spread;
+  logic [21:6] c_raised;
+  logic [17:6] c_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else if (advance) begin
+      c_valid <= b_valid;
+    end
+  end
+
+  // Target and granule bits lie below bit 18, floor(t / 2^k) << (g+k) below
+  // bit 22.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      c_local    <= b_local;
+      c_tag      <= b_tag;
+      c_base     <= lookup_base;
+      c_by_three <= by_three;
+      c_spread   <= spread;
+      c_raised   <= raised;
+      c_low      <= selected | granule[17:6];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage d: interleave restored
+  // ---------------------------------------------------------------------------
+
+  logic [37:6] restored;
+
+  assign restored = c_by_three ? (c_spread + (c_spread << 1) + {16'd0, c_raised}) | {20'd0, c_low}
+                               : c_spread | {20'd0, c_low};
+
   logic        d_valid;
   logic        d_local;
   logic [14:0] d_tag;
+  logic [37:6] d_restored;
   logic [23:0] d_base;
-  logic        d_by_three;
-  logic [37:6] d_spread;
-  logic [21:6] d_raised;
-  logic [17:6] d_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -317,49 +329,12 @@ module atu_snoop_relay
     end
   end
 
-  // Target and granule bits lie below bit 18, floor(t / 2^k) << (g+k) below
-  // bit 22.
   always_ff @(posedge clk) begin
     if (advance) begin
       d_local    <= c_local;
       d_tag      <= c_tag;
-      d_base     <= lookup_base;
-      d_by_three <= by_three;
-      d_spread   <= spread;
-      d_raised   <= raised;
-      d_low      <= selected | granule[17:6];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage e: interleave restored
-  // ---------------------------------------------------------------------------
-
-  logic [37:6] restored;
-
-  assign restored = d_by_three ? (d_spread + (d_spread << 1) + {16'd0, d_raised}) | {20'd0, d_low}
-                               : d_spread | {20'd0, d_low};
-
-  logic        e_valid;
-  logic        e_local;
-  logic [14:0] e_tag;
-  logic [37:6] e_restored;
-  logic [23:0] e_base;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e_valid <= 1'b0;
-    end else if (advance) begin
-      e_valid <= d_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      e_local    <= d_local;
-      e_tag      <= d_tag;
-      e_restored <= restored;
-      e_base     <= d_base;
+      d_restored <= restored;
+      d_base     <= c_base;
     end
   end
 
@@ -373,14 +348,14 @@ module atu_snoop_relay
   logic [2:0]  bisnp_parity;
 
   // hpa = (base << 28) + restored, modulo 2^52
-  assign hpa[27:6]  = e_restored[27:6];
-  assign hpa[51:28] = e_base + {14'd0, e_restored[37:28]};
+  assign hpa[27:6]  = d_restored[27:6];
+  assign hpa[51:28] = d_base + {14'd0, d_restored[37:28]};
 
-  assign stall   = e_valid & (e_local ? ~local_in_ready : ~bisnp_in_ready);
+  assign stall   = d_valid & (d_local ? ~local_in_ready : ~bisnp_in_ready);
   assign advance = ~stall;
 
   // Message parity, even over each field group
-  assign bisnp_parity[0] = ^e_tag;
+  assign bisnp_parity[0] = ^d_tag;
   assign bisnp_parity[1] = ^hpa[28:6];
   assign bisnp_parity[2] = ^hpa[51:29];
 
@@ -390,8 +365,8 @@ module atu_snoop_relay
   ) u_bisnp (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (advance & e_valid & ~e_local),
-    .in_data   ({bisnp_parity[2:1], hpa, bisnp_parity[0], e_tag}),
+    .in_valid  (advance & d_valid & ~d_local),
+    .in_data   ({bisnp_parity[2:1], hpa, bisnp_parity[0], d_tag}),
     .in_ready  (bisnp_in_ready),
     .out_valid (bisnp_out_valid),
     .out_data  (bisnp_out),
@@ -407,8 +382,7 @@ module atu_snoop_relay
 
   logic        local_valid;
   logic [12:0] local_tag;
-  logic        response_valid;
-  logic [14:0] response;
+  logic        answer;
 
   // Unmatched snoops, answered with state I
   atu_skid_buffer #(
@@ -416,35 +390,32 @@ module atu_snoop_relay
   ) u_local (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (advance & e_valid & e_local),
-    .in_data   (e_tag[14:2]),
+    .in_valid  (advance & d_valid & d_local),
+    .in_data   (d_tag[14:2]),
     .in_ready  (local_in_ready),
     .out_valid (local_valid),
     .out_data  (local_tag),
-    .out_ready (~response_valid)
+    .out_ready (~answer)
   );
 
   // The filter always takes sf_rsp and host answers go first, so birsp is
-  // never held.
+  // never held. The sf_rsp register is also the input register of birsp.
+  assign answer = birsp_valid & birsp_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      birsp_ready    <= 1'b0;
-      response_valid <= 1'b0;
-      sf_rsp_valid   <= 1'b0;
+      birsp_ready  <= 1'b0;
+      sf_rsp_valid <= 1'b0;
     end else begin
-      birsp_ready    <= 1'b1;
-      response_valid <= birsp_valid & birsp_ready;
-      sf_rsp_valid   <= response_valid | local_valid;
+      birsp_ready  <= 1'b1;
+      sf_rsp_valid <= answer | local_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (birsp_valid) begin
-      response <= birsp_msg[14:0];
-    end
-    sf_rsp_msg <= response_valid ? response : {local_tag, STATE_I};
+    sf_rsp_msg <= answer ? birsp_msg[14:0] : {local_tag, STATE_I};
   end
 
-  assign event_local = local_valid & ~response_valid;
+  assign event_local = local_valid & ~answer;
 
 endmodule

@@ -610,7 +610,7 @@ module atu_port_tb;
     end
     foreach (grant_waited[host_tag]) begin
       grant_waited[host_tag]++;
-      if (grant_waited[host_tag] == 16 + grant_ahead[host_tag]) begin
+      if (grant_waited[host_tag] == AGE_LIMIT + 8 + grant_ahead[host_tag]) begin
         fail($sformatf("granted shared header %h waits %0d ready cycles behind private headers",
                        outstanding[host_tag].header, grant_waited[host_tag]));
       end
@@ -1341,7 +1341,7 @@ module atu_port_tb;
     return count;
   endfunction
 
-  // Ten reads and two writebacks fill the buffer, and the second writeback
+  // READ_LIMIT reads and two writebacks fill the buffer, and the second writeback
   // waits on sf_req. The first writeback is retried and two of the reads
   // granted, and two more writebacks take their entries. The retried
   // writeback is the oldest waiting header, so it goes to the filter next.
@@ -1424,20 +1424,20 @@ module atu_port_tb;
     retries = u_check.retry_count;
     locals  = local_answers;
 
-    // Buffer reservation: with no answers, ten reads enter the buffer and
-    // the rest get RETRY; two writebacks take the reserved entries and a
+    // Buffer reservation: with no answers, READ_LIMIT reads enter the buffer
+    // and four more get RETRY; two writebacks take the reserved entries and a
     // third waits for an entry.
     answers_held = 1;
     sent         = u_check.retry_count;
-    for (int k = 0; k < 14; k++) begin
+    for (int k = 0; k < READ_LIMIT + 4; k++) begin
       hpa = {SHARED_BASE, 28'h0} + 52'(k) * 52'h200 + 52'h1000;
       directed.push_back(make_request(random_header(hpa, k % 2 == 0 ? OP_RD_SHARED : k % 4 == 1 ? OP_RD_OWN :
                                                           OP_EVICT)));
     end
     wait_cycles(80);
     if (buffer_count() != READ_LIMIT || u_check.retry_count - sent != 4) begin
-      fail($sformatf("reservation: %0d reads in the buffer and %0d RETRY, expected 10 and 4", buffer_count(),
-                     u_check.retry_count - sent));
+      fail($sformatf("reservation: %0d reads in the buffer and %0d RETRY, expected %0d and 4", buffer_count(),
+                     u_check.retry_count - sent, READ_LIMIT));
     end
     for (int k = 0; k < 3; k++) begin
       hpa = {SHARED_BASE, 28'h0} + 52'(k) * 52'h200 + 52'h8000;
@@ -1445,7 +1445,8 @@ module atu_port_tb;
     end
     wait_cycles(80);
     if (buffer_count() != BUFFER_SIZE || requests_seen == 0) begin
-      fail($sformatf("reservation: %0d entries used after three writebacks, expected 12", buffer_count()));
+      fail($sformatf("reservation: %0d entries used after three writebacks, expected %0d", buffer_count(),
+                     BUFFER_SIZE));
     end
     sent = requests_seen;
     directed.push_back(make_request(random_header({PRIVATE_BASE, 28'h0} + 52'h40, OP_RD_SHARED)));

@@ -803,7 +803,9 @@ module atu_slice_tb;
       cache[key].snoop_kind  = int'(message[1:0]);
       cache[key].snoop_entry = message[6:2];
       cache[key].snoop_check = message[14:7];
-      cache[key].snoop_due   = now + longint'(snoop_delay[p]);
+      // Due one cycle early, because the answer is driven on the next edge,
+      // so that the BIRsp is taken snoop_delay cycles after its BISnp
+      cache[key].snoop_due   = now + longint'(snoop_delay[p]) - 1;
       snooped_keys[p].push_back(key);
       record.port = p;
       record.kind = int'(message[1:0]);

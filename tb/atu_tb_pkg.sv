@@ -15,8 +15,9 @@ package atu_tb_pkg;
   localparam int ENTRIES       = 1024;
   localparam int VERSIONS      = 256;
   localparam int HISTORY       = 16;
-  localparam int BUFFER_SIZE   = 12;
-  localparam int READ_LIMIT    = 10;
+  localparam int BUFFER_SIZE   = 15;
+  localparam int AGE_LIMIT     = 32;
+  localparam int READ_LIMIT    = BUFFER_SIZE - 2;
 
   localparam int OP_RD_SHARED = 0;
   localparam int OP_RD_OWN    = 1;
