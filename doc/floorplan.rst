@@ -228,11 +228,11 @@ Level      Layer  Width  Spacing  Pitch    Offset  Joins
 =========  =====  =====  =======  =======  ======  ==================================
 Partition  M5     0.120  0.072    2.700    0.300   rails, M6, SRAM pins on M4
 Partition  M6     0.288  0.096    5.400    0.513   M5, supply pins
-Top        M5     0.120  0.072    5.400    0.300   rails, M6, filter SRAM pins on M4
+Top        M5     0.216  0.072    5.400    0.300   rails, M6, filter SRAM pins on M4
 Top        M6     0.288  0.096    5.400    0.513   M5, M7
 Top        M7     0.544  0.192    10.800   2.000   M6, partition pins on M6, M8
-Top        M8     1.600  1.200    21.600   5.000   M7, M9
-Top        M9     1.600  1.200    21.600   5.000   M8, supply pins
+Top        M8     1.600  1.200    10.800   2.000   M7, M9
+Top        M9     1.600  1.200    10.800   2.000   M8, supply pins
 =========  =====  =====  =======  =======  ======  ==================================
 
 The top's M5 and M6 straps stop at the partitions, whose abstract blocks
@@ -258,6 +258,24 @@ M5 strap pitch (partition)     VDD       VSS
 5.400                          1.63%     1.69%
 2.700 (used)                   0.80%     0.90%
 =============================  ========  ========
+
+At the top the drop gathers at the filter SRAMs, which draw 3 mW each from
+a small area. Each SRAM's current rises through the one or two M5 straps
+over it and then along M8 to the nearest M9 strap. The first grid (M5 straps
+of 0.120 um, M8 and M9 at a pitch of 21.6 um) dropped 3.16% on VDD in the
+sign-off command's analysis of the routed top, 22.1 mV at an SRAM of lane 1.
+The table below gives estimates of the worst VDD drop for the grid variants,
+on the placed top with every SRAM at 3 mW and the kit's sheet resistances,
+where the first row matched that analysis within 0.1%.
+
+==============================================  ========
+Top grid                                        VDD drop
+==============================================  ========
+M5 0.120 um, M8 and M9 pitch 21.6 um            3.13%
+M5 0.120 um, M8 and M9 pitch 10.8 um            2.14%
+M5 0.120 um, M7 pitch 5.4 um, M8 and M9 10.8    1.73%
+M5 0.216 um, M8 and M9 pitch 10.8 um (used)     1.56%
+==============================================  ========
 
 The drop of the partition is set by the M2 rails between M5 straps, so the M5
 pitch was halved. The M6 pitch did not need to change.

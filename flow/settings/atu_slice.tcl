@@ -121,11 +121,11 @@ set route_slack_limit 20
 set grid_pin_layer   M9
 set rail_width       0.018
 set grid_straps {
-  M5 {width 0.120 spacing 0.072 pitch 5.400  offset 0.300}
+  M5 {width 0.216 spacing 0.072 pitch 5.400  offset 0.300}
   M6 {width 0.288 spacing 0.096 pitch 5.400  offset 0.513}
   M7 {width 0.544 spacing 0.192 pitch 10.800 offset 2.000}
-  M8 {width 1.600 spacing 1.200 pitch 21.600 offset 5.000}
-  M9 {width 1.600 spacing 1.200 pitch 21.600 offset 5.000}
+  M8 {width 1.600 spacing 1.200 pitch 10.800 offset 2.000}
+  M9 {width 1.600 spacing 1.200 pitch 10.800 offset 2.000}
 }
 set grid_connects    {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
 set grid_cut_pitch   {M6 {0.078 0.078} M8 {0.114 0.114}}
