@@ -17,14 +17,15 @@ set block_libs_fast {}
 # Outline
 # ---------------------------------------------------------------------------
 
-# The outline derived from the synthesis with 16 decoders is held, because
-# the top is built on it. An empty fixed_die derives it again from the
-# netlist. The growth is that of the first routed run, 11.4%, rounded up.
+# The outline derived from the synthesis with 16 decoders and the 15-entry
+# shared buffer is held, because the top is built on it. An empty fixed_die
+# derives it again from the netlist. The growth is that of the first routed
+# run, 11.4%, rounded up.
 set utilization      0.54
 set cell_growth      0.12
 set aspect_ratio     1.07
 set core_margin      1.08
-set fixed_die        {121.554 130.140}
+set fixed_die        {123.714 132.300}
 
 # Placement grid. A block placed on multiples of block_snap keeps its pins on
 # the M4 and M5 tracks, and an SRAM on multiples of macro_snap also starts
