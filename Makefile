@@ -60,7 +60,9 @@ FORCE:
 # Technology set-up
 # ----------------------------------------------------------------------------
 
-TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/rc_atu_port.tcl $(TECH)/rc_atu_slice.tcl $(TECH)/margins.tcl
+# A level's stages depend on its own wire values, so that calibrating one
+# level leaves the other's results standing.
+TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/rc_$(LEVEL).tcl $(TECH)/margins.tcl
 
 $(TECH)/tech.sum: FORCE
 	$(call stamp,$@,flow/tech/make_tech.py flow/tech/layer_rc.tsv,$(FLOW_HOME))
