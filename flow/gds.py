@@ -84,25 +84,41 @@ for cell in library_cells:
 # Cell and block layouts
 # ---------------------------------------------------------------------------
 
-# A block's GDS holds the kit's cells too. Those already read are kept, and
-# a block's own cells must not meet a cell of the same name with other
-# contents.
+# A block's GDS holds the kit's cells too. Those already read are kept. A
+# block's own cell that meets a cell of the same name with other contents,
+# such as a via array that both levels' grids name alike, takes the block's
+# name as a prefix, and the block is merged from that renamed copy.
 def shape_count(cell):
     return sum(cell.shapes(index).size() for index in cell.layout().layer_indexes())
 
+merged_blocks = []
 for block_file in block_gds:
     block_layout = db.Layout()
     block_layout.read(block_file)
+    block_name = block_layout.top_cell().name
+    renamed = []
     for cell in block_layout.each_cell():
         ours = layout.cell(cell.name)
         if ours is None or cell.name in macro_names or ours.is_empty():
             continue
         if shape_count(ours) != shape_count(cell) or ours.dbbox() != cell.dbbox():
-            sys.exit(f"gds: {block_file} has a cell {cell.name} unlike the one of {def_file}")
+            new_name = f"{block_name}_{cell.name}"
+            if layout.cell(new_name) is not None or block_layout.cell(new_name) is not None:
+                sys.exit(f"gds: {block_file} has a cell {cell.name} unlike the one of {def_file}, "
+                         f"and {new_name} is taken")
+            renamed.append(cell.name)
+            cell.name = new_name
+    if renamed:
+        copy = os.path.join(build, f"7_final.{block_name}.gds")
+        block_layout.write(copy)
+        print(f"gds: {len(renamed)} cells of {block_file} renamed for the merge: {' '.join(renamed[:10])}")
+        merged_blocks.append(copy)
+    else:
+        merged_blocks.append(block_file)
 
 options = db.LoadLayoutOptions()
 options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
-for source in cell_gds + block_gds:
+for source in cell_gds + merged_blocks:
     layout.read(source, options)
     print(f"gds: {source} merged")
 
