@@ -13,7 +13,9 @@ The specification was reviewed before the RTL was written, by working concrete
 cases through it: area against the floorplan, timing budgets across the
 boundaries and corners, the clock and power grids, and the hazards of the
 design. Its findings are DR-1 to DR-13. A second review worked through the
-interface specification and found R2-1 to R2-6. Each finding is listed below
+interface specification and found R2-1 to R2-6. A third review worked through
+the change of the shared buffer to 15 entries with an aging limit of 32
+cycles, and the shorter snoop relay, and found R3-1 to R3-5. Each finding is listed below
 with its failing case, its severity, the fix and the test or run that covers
 it.
 
@@ -39,10 +41,14 @@ until its run passes, and the status column records the result.
        bank about one cycle in eight, that slot is lost, and the slice reaches
        about 3.5 translations per cycle.
      - high
-     - Four lanes (bank and half), a 12-entry shared buffer, and private
-       priority with aging at the merge (specification, section 3.1).
+     - Four lanes (bank and half), and private priority with aging at the
+       merge (specification, section 3.1). The first RTL, with 12 buffer
+       entries and an aging limit of 8 cycles, reached 3.750: the buffers
+       filled while snooped reads waited, and aged grants stalled the input.
+       The buffer now has 15 entries and the aging limit is 32 cycles
+       (specification, section 2.3).
      - ``workload``, ``translations_per_cycle`` at least 3.96
-     - open: 3.750 per cycle
+     - passed: 3.982 to 3.989 per cycle over seeds 1 to 6
    * - DR-2 Bypass misses
      - A lookup whose read is captured on the edge that writes the previous
        update to its set gets the old word, with nothing left in F2 to
@@ -80,10 +86,10 @@ until its run passes, and the status column records the result.
        8 entries per bank, any H above 4 cycles stalls a bank once most
        lookups evict a holder, as they do after warm-up.
      - medium
-     - 8 entries per lane (32 in all), 12 shared-buffer entries per port,
+     - 8 entries per lane (32 in all), 15 shared-buffer entries per port,
        retry instead of stall, sizing for H = 16 (specification, section 3.4).
      - ``overflow``, figure recorded
-     - passed: 2.457 per cycle recorded
+     - passed: 2.650 per cycle recorded
    * - DR-6 BISnp queueing
      - In one cycle one bank snoops host 1 for an RdX and the other evicts a
        victim held by hosts 1 and 2. The one snoop channel of host 1 cannot
@@ -227,3 +233,51 @@ until its run passes, and the status column records the result.
        completion (interface specification, section 8).
      - ``filter_messages``, ``collide``
      - passed
+   * - R3-1 Writeback behind retried reads
+     - Every tracker entry of a lane waits for host 1 to write back a
+       modified line. Host 1's buffer holds 13 reads to that lane, which the
+       filter retries, and each retried read keeps its age, so ``sf_req``
+       always presents an older read than host 1's parked WRITEBACK. The
+       writeback is never sent and the lane hangs. The 12-entry buffer had the
+       same fault.
+     - high
+     - A waiting WRITEBACK goes to ``sf_req`` ahead of every read (interface
+       specification, sections 6.1 and 6.2).
+     - partition ``shared``: a WRITEBACK behind 13 reads that are retried
+       every cycle reaches the filter within 40 cycles
+     - passed
+   * - R3-2 Latency condition
+     - The private latency bound of 10 cycles held only "without contention",
+       which did not name aged grants while the header is in the partition or
+       ``cpl_ready``. Two grants that age in one cycle take a private header
+       to 11 cycles, four to 13.
+     - low
+     - Interface specification, section 5.4, names every condition, and each
+       aged grant costs one cycle.
+     - document
+     - fixed
+   * - R3-3 Latency check
+     - The testbench judged a private header only while it was pending, so a
+       header sent 11 cycles after its acceptance passed. It also took the
+       buffer as 12 entries when exempting headers behind a waiting
+       WRITEBACK.
+     - low
+     - A header still pending 10 cycles after its acceptance fails, and the
+       buffer size comes from the testbench package.
+     - every partition run and the top's runs (worst 9 cycles)
+     - passed
+   * - R3-4 Tag range
+     - The shared request's tag was still given as 0 to 11, and tags 12 to 14
+       now occur.
+     - low
+     - Interface specification, section 4.4: 0 to 14.
+     - document
+     - fixed
+   * - R3-5 Direct request
+     - The rule for a header that goes to ``sf_req`` in the cycle after it
+       parks left out a retry that arrives in the same cycle, when the retried
+       entry goes first.
+     - low
+     - Interface specification, section 6.1, names the retry.
+     - document
+     - fixed

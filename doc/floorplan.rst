@@ -80,6 +80,24 @@ Utilization after placement      51.0%
 The placed figure includes taps, port buffers, the scan enable tree and the
 repairs of placement. The clock tree and hold repair bring it toward 54%.
 
+The outline was derived again twice: once at 16 decoders, with the growth of
+the first routed run (12%), and once for the 15-entry shared buffer, which
+placed at 56.3% in the outline before it. The outline now held comes from the
+second, as below.
+
+===============================  ====================
+Item                             Value
+===============================  ====================
+Logic cells                      26,170
+Standard cells                   4,499.3 um2
+Scan swap                        +627.1 um2
+SRAMs, as placed                 2,809.0 um2
+Core at 54%                      15,834 um2
+Core                             121.554 x 130.140
+Die                              123.714 x 132.300
+Utilization after routing        54.5%
+===============================  ====================
+
 2.3 Top
 -------
 
@@ -100,7 +118,10 @@ Die (2:1)                             about 518 x 259
 ====================================  ==================
 
 The floorplan stage repeats this derivation from the top's synthesized area,
-so the die follows the netlist.
+so the die follows the netlist. With the partition outline above and the four
+filter lanes (43,000 cells), the area sets the width (the partition row needs
+535.0 um), and the die is 559.116 x 279.450 um (core 556.956 x 277.290),
+51.4% utilized after routing.
 
 3 Macros
 ========

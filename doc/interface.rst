@@ -168,7 +168,7 @@ Code    Name             Cause
 Bits        Name     Meaning
 ==========  =======  ==========================================================
 [1:0]       class    0 RdS, 1 RdX, 2 Evict, 3 Writeback
-[5:2]       tag      Shared buffer entry, 0 to 11
+[5:2]       tag      Shared buffer entry, 0 to 14
 [14:6]      dev      Device
 [60:15]     dla      Device line address
 [63:61]     --       0
@@ -281,11 +281,14 @@ gives UNCORRECTABLE.
 ---------------------
 
 A header to a private segment is sent on ``xbar`` no more than 10 cycles
-after it was accepted on ``req``, when ``xbar_ready`` stays high, no
-granted shared header is older than the aging limit, and no WRITEBACK
-ahead of it waits at the shared buffer for a free entry (section 6.2). Headers leave a port in
-the order in which they were accepted, except that shared headers leave when
-the filter grants them (section 6). Each accepted header gives exactly one
+after it was accepted on ``req`` when it meets no contention: ``xbar_ready``
+and ``cpl_ready`` stay high, no ring access to the segment table takes a
+pipeline slot, no granted shared header reaches the aging limit while the
+header is in the partition, and no WRITEBACK ahead of it waits at the shared
+buffer for a free entry (section 6.2). Each granted header that reaches the
+aging limit holds the private headers behind it for one cycle. Headers leave
+a port in the order in which they were accepted, except that shared headers
+leave when the filter grants them (section 6). Each accepted header gives exactly one
 crossbar header or one completion. Completions leave in acceptance order.
 
 6 Shared segments
@@ -295,10 +298,12 @@ crossbar header or one completion. Completions leave in acceptance order.
 -----------------
 
 A header whose descriptor is shared and that passes every check is parked in
-the port's 15-entry shared buffer and sent on ``sf_req``, oldest first, one
-per cycle. A grant moves it to the output. A retry makes it eligible for
-``sf_req`` again. A header parked while no older header waits and while
-``sf_req`` is free is presented on ``sf_req`` in the next cycle. Granted
+the port's 15-entry shared buffer and sent on ``sf_req`` one per cycle, the
+oldest waiting WRITEBACK first and otherwise the oldest waiting header. A
+grant moves it to the output. A retry makes it eligible for ``sf_req`` again
+and keeps its age. A header parked while no older header waits, while
+``sf_req`` is free and while no retry arrives is presented on ``sf_req`` in
+the next cycle. Granted
 headers leave on ``xbar`` oldest grant first. At the output, private headers
 have priority, except that a granted header that has waited 32 cycles or more
 goes first (the aging limit).
@@ -313,7 +318,11 @@ entries is answered with a RETRY completion and is not sent to the filter.
 The request channel therefore never waits on the filter for a read. A
 WRITEBACK waits at the buffer for any free entry, which the filter frees in
 bounded time because writebacks are never parked, as long as the filter
-keeps answering.
+keeps answering. Once parked, the WRITEBACK goes to the filter ahead of every
+waiting read. Reads that the filter retries again and again, for instance
+while every tracker entry of their lane waits for this host's writebacks,
+would otherwise keep it off ``sf_req`` for good, since a retried read keeps
+its age.
 
 6.3 Snoop relay and reverse map
 -------------------------------

@@ -129,7 +129,9 @@ The buffer's size and the aging limit follow from the sustained workload, in
 which each port parks a shared header about every second cycle. A header that
 needs a snoop stays about 43 cycles from parking to output, 16 of them at the
 host, and one that needs none about 12. The table below gives the slice's
-translations per cycle on that workload (top testbench, seeds 1 to 6). With
+translations per cycle on that workload (top testbench, seeds 1 to 6, on the
+RTL before writebacks took priority on ``sf_req``; the RTL with that priority
+gives 3.985 to 3.992 at 15 entries and 32 cycles). With
 12 entries the buffer fills and reads get RETRY completions, and a short aging
 limit stalls the input whenever a grant ages.
 

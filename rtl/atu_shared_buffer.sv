@@ -55,6 +55,8 @@ module atu_shared_buffer
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] granted;
   logic [ENTRIES-1:0] park_slot;
+  logic [ENTRIES-1:0] writeback;
+  logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] oldest_waiting;
   logic [ENTRIES-1:0] head;
   logic [ENTRIES-1:0] grant_now;
@@ -108,17 +110,28 @@ module atu_shared_buffer
     end
   end
 
-  // Oldest waiting entry by park order, oldest granted entry by grant order
+  // A waiting writeback goes to the filter ahead of every read. Reads that
+  // the filter keeps retrying would otherwise hold off the writeback that
+  // their own snoop waits for.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      writeback[e] = (entry[e][53:52] == CLASS_WRITEBACK);
+    end
+  end
+
+  assign candidate = |(waiting & writeback) ? (waiting & writeback) : waiting;
+
+  // Oldest candidate by park order, oldest granted entry by grant order
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      oldest_waiting[i] = waiting[i];
+      oldest_waiting[i] = candidate[i];
       head[i]           = granted[i];
       for (int j = 0; j < ENTRIES; j++) begin
         if (j < i) begin
-          oldest_waiting[i] = oldest_waiting[i] & ~(waiting[j] & park_order[pair(j, i)]);
+          oldest_waiting[i] = oldest_waiting[i] & ~(candidate[j] & park_order[pair(j, i)]);
           head[i]           = head[i] & ~(granted[j] & grant_order[pair(j, i)]);
         end else if (j > i) begin
-          oldest_waiting[i] = oldest_waiting[i] & ~(waiting[j] & ~park_order[pair(i, j)]);
+          oldest_waiting[i] = oldest_waiting[i] & ~(candidate[j] & ~park_order[pair(i, j)]);
           head[i]           = head[i] & ~(granted[j] & ~grant_order[pair(i, j)]);
         end
       end

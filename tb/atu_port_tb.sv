@@ -249,6 +249,7 @@ module atu_port_tb;
 
   // Statistics
   longint xbar_total;
+  longint writeback_asked;
   int     requests_seen;
   int     grants_sent;
   int     retries_sent;
@@ -482,6 +483,9 @@ module atu_port_tb;
     bit          found;
     answer_t     answer;
     requests_seen++;
+    if (message[1:0] == 2'(OP_WRITEBACK)) begin
+      writeback_asked = cycle;
+    end
     tag  = int'(message[5:2]);
     line = {message[60:15], message[14:6]};
     if (message[63:61] != 3'b000 || tag >= BUFFER_SIZE) begin
@@ -523,13 +527,21 @@ module atu_port_tb;
     answers.push_back(answer);
   endfunction
 
-  // Shared requests go out oldest first. A header that never had a request
-  // is waiting from its parking, which follows acceptance order, and is
-  // checked only when it surely found an entry. A retried header is waiting
-  // a few cycles after its retry, and keeps its age.
+  // Shared requests go out oldest first, except that a waiting writeback
+  // goes ahead of every read. A header that never had a request is waiting
+  // from its parking, which follows acceptance order, and is checked only
+  // when it surely found an entry. A retried header is waiting a few cycles
+  // after its retry, and keeps its age.
+  function automatic bit is_writeback(input logic [15:0] host_tag);
+    return outstanding[host_tag].header[55:52] == 4'(OP_WRITEBACK);
+  endfunction
+
   function automatic void check_request_order(input logic [15:0] owner);
     foreach (outstanding[other]) begin
       if (other == owner || !outstanding[other].shared || outstanding[other].sent >= outstanding[owner].sent) begin
+        continue;
+      end
+      if (is_writeback(owner) && !is_writeback(other)) begin
         continue;
       end
       if (!asked_once.exists(owner) && sure_parked.exists(other) && !asked_once.exists(other)) begin
@@ -1474,6 +1486,29 @@ module atu_port_tb;
     cpl_hold     = 0;
     answers_held = 0;
     wait_quiet(4000, "held RETRY completions");
+
+    // A writeback behind reads that the filter retries again and again goes
+    // to the filter within a few cycles, since the snoop that the reads wait
+    // for may wait on that writeback.
+    retry_percent   = 100;
+    answer_min      = 1;
+    answer_max      = 1;
+    writeback_asked = 0;
+    for (int k = 0; k < READ_LIMIT; k++) begin
+      hpa = {SHARED_BASE, 28'h0} + 52'(k) * 52'h240 + 52'hC0000;
+      directed.push_back(make_request(random_header(hpa, OP_RD_SHARED)));
+    end
+    wait_cycles(60);
+    directed.push_back(make_request(random_header({SHARED_BASE, 28'h0} + 52'hE0000, OP_WRITEBACK)));
+    sent = int'(cycle);
+    wait_cycles(40);
+    if (writeback_asked <= longint'(sent)) begin
+      fail($sformatf("writeback not sent to the filter within 40 cycles behind %0d retried reads", READ_LIMIT));
+    end
+    retry_percent = 15;
+    answer_min    = 3;
+    answer_max    = 20;
+    wait_quiet(4000, "writeback behind retried reads");
 
     // Out-of-order grants, retries and aging under private traffic at full rate
     mode           = MODE_MIXED;

@@ -23,7 +23,6 @@ module atu_tb_port_check
 );
 
   localparam int LATENCY_LIMIT = 10;
-  localparam int BUFFER_ENTRIES = 12;
   localparam int LOOK_BACK     = 12;
   localparam int RECORDS       = 64;
 
@@ -193,7 +192,7 @@ module atu_tb_port_check
       // A writeback with every buffer entry taken by older shared headers may
       // wait at stage 8 and hold the headers behind it (contention) until it
       // is parked, so the exemption lasts until it leaves.
-      if (entry.shared && in_req_hdr[55:52] == 4'(OP_WRITEBACK) && entry.occupancy >= BUFFER_ENTRIES) begin
+      if (entry.shared && in_req_hdr[55:52] == 4'(OP_WRITEBACK) && entry.occupancy >= BUFFER_SIZE) begin
         writeback_waiting = 1;
         writeback_tag     = tag;
       end
@@ -391,7 +390,9 @@ module atu_tb_port_check
         if (waited > latency_worst) begin
           latency_worst = int'(waited);
         end
-        if (waited > LATENCY_LIMIT) begin
+        // Still pending LATENCY_LIMIT cycles after its acceptance means that
+        // it leaves later than the limit allows.
+        if (waited >= LATENCY_LIMIT) begin
           fail($sformatf("%s: latency assertion, private header %h accepted at cycle %0d waits %0d cycles", name(),
                          pending[tag].header, pending[tag].accepted, waited));
           void'(order_tag.pop_front());
