@@ -72,7 +72,7 @@ COUNTER_RETRIES       = 4
 
 # Shared segment of the top-level testbench
 BENCH_SHARED_DEV      = 0x0A7
-BENCH_SHARED_DEV_BASE = 0x0_0012_3400
+BENCH_SHARED_DEV_BASE = 0x5B_0012_3400
 
 # ----------------------------------------------------------------------------
 # SEC-DED code

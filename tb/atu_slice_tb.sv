@@ -1178,6 +1178,7 @@ module atu_slice_tb;
   // private memory at another; window 0 maps the shared segment back.
   task automatic configure_base();
     descriptor_t descriptor;
+    logic [63:0] data;
     ring_fast();
     for (int p = 0; p < PORTS; p++) begin
       u_ring.write_expect(p, REG_ENTRY + 16'(model.private_table(p)), 64'(private_descriptor(p)));
@@ -1195,6 +1196,14 @@ module atu_slice_tb;
       u_ring.write_expect(p, REG_WINDOW + 0, 64'({1'b1, SHARED_DEV}));
       u_ring.write_expect(p, REG_WINDOW + 1, 64'(SHARED_DEV_BASE));
       u_ring.write_expect(p, REG_WINDOW + 2, 64'({6'(SHARED_SEG[p]), 4'(SHARED_TARGET[p]), 4'd0}));
+    end
+
+    // Window read-back, whose device base has high bits set
+    for (int p = 0; p < PORTS; p++) begin
+      u_ring.read_value(p, REG_WINDOW + 1, data);
+      if (data[39:0] != SHARED_DEV_BASE) begin
+        fail($sformatf("port %0d window 0 device base reads %h, written %h", p, data[39:0], SHARED_DEV_BASE));
+      end
     end
     ring_spec();
     for (int index = 0; index < 16; index++) begin

@@ -78,7 +78,7 @@ package atu_tb_pkg;
 
   // Shared segment of the coherent runs
   localparam logic [8:0]  SHARED_DEV      = 9'h0A7;
-  localparam logic [39:0] SHARED_DEV_BASE = 40'h00_0012_3400;
+  localparam logic [39:0] SHARED_DEV_BASE = 40'h5B_0012_3400;
 
   // ---------------------------------------------------------------------------
   // Types
