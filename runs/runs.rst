@@ -27,6 +27,13 @@ P5     atu_port   GDS, sign-off    +54.2     0       +12.4   0         0      5,
 T1     atu_slice  global route     -220      --      --      >0        --     --       51.0    top_global_route.rst
 P6     atu_port   GDS, sign-off    +59.9     0       +12.2   0         0      --       54.3    port_outline.rst
 T2     atu_slice  GDS, timing      +65.5     0       +9.5    0         --     --       51.0    top_global_route.rst
+T3     atu_slice  GDS, sign-off    +75.7     0       +8.3    0         0      9,018    51.4    top_signoff.rst
+T4     atu_slice  GDS              +41.5     0       +9.5    0         0      --       51.4    top_signoff.rst
+P7     atu_port   GDS              +35.8     0       +12.9   0         0      --       56.3    top_signoff.rst
+P8     atu_port   GDS              +49.0     0       +12.6   0         0      8,602    54.5    top_signoff.rst
+T5     atu_slice  GDS              +62.6     0       +10.3   0         0      79,209   51.4    top_signoff.rst
+P9     atu_port   GDS, sign-off    +48.3     0       +12.8   0         0      5,764    54.6    top_signoff.rst
+T6     atu_slice  GDS, sign-off    +43.7     0       +8.8    0         0      9,024    51.6    top_signoff.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -35,3 +42,12 @@ partition's negative input hold budget), from the flow of commit
 ``691eec7``. T2 is the top after the fixes of run T1, judged by the sign-off
 command's slack, electrical and clocks checks: timing is met in every mode
 and corner, and 29 pins of the scan-enable tree break the slew limit.
+
+T3 is the first whole sign-off run of the top, on the layouts of commit
+``8d0a3f7``. T4 to T6 and P7 to P9 follow its fixes: the top's port buffers
+in a north band, the larger shared buffer and its outline, the top's power
+grid and writebacks first on ``sf_req``. P9 and T6 are the current layouts
+(commit ``20306f8`` and later), and their whole sign-off runs are recorded in
+``signoff.csv``. Area columns mix two figures, as before: the flow's design
+area (T5, P8) and the sign-off command's cell area (T3, P9, T6).
+

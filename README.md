@@ -11,57 +11,57 @@ lanes on sixteen `fakeregfile_128x64`) in the south band.
 
 ![Routed top level](doc/figures/atu_slice_final.png)
 
-The routed top (551.5 x 275.7 um): the four partitions along the north edge,
-the crossbar buses running south, the filter and its SRAMs in the centre.
+The routed top (559.1 x 279.5 um): the four partitions along the north edge
+with the host port buffers in the band above them, the crossbar buses running
+south, the filter and its SRAMs in the south band.
 
 ## Status
 
-The design is **not signed off**. No level has a SIGNOFF PASS yet; every miss is
-listed with its figure in `signoff/pending` and below. The figures in this
-file come from the runs made on the layouts of commit `691eec7` and the sign-off
-command's reports of those runs (partition: whole run; top: slack, electrical
-and clocks), and from the benches of the latest commit. The RTL is frozen at
-commit `c6119a3` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The top's whole
-sign-off run (106 min) gives FAIL: timing, DRC (0), LVS, routing, clocks and
-structure pass; gate simulation, power and IR drop fail, and electrical,
-levels, goals and record are open (`signoff/pending`).
+The partition `atu_port` is **signed off**: its whole sign-off run on the
+layout of commit `20306f8` gave SIGNOFF PASS (26 checks passed, the rest not
+applicable), and its figures are recorded in `runs/signoff.csv`. The top
+`atu_slice` is **not yet signed off**. Its whole run on the layouts of commit
+`539c070` passed 27 checks and failed one: the mutant check caught 25 of 30
+mutants, below 85%. The top bench of commit `9f8672d` reads back the window
+registers with a device base that has high bits set, for the survivor on that
+path; see the open items for the run that judges it. The RTL changed after
+the freeze for the throughput goal and a review finding
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The figures below come from
+those whole runs and from the project's own checks on the same layouts
+([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 | Target | Limit | atu_port | atu_slice |
 |---|---|---|---|
-| Setup slack, SS, func | >= 0 | +59.9 ps | +65.5 ps |
-| Hold slack, FF | >= 0 | +12.2 ps | +9.5 ps |
-| Setup slack, SS, shift | >= 0 | +758 ps | +741 ps |
-| Clock insertion, flat, SS | <= 595 ps | 185 ps (partition alone) | 455 ps (own check, see below) |
-| Clock skew, flat | <= 100 ps | 21 ps | 50 ps (own check) |
-| Utilization | 54% / 52% | 54.3% | 51% (placed) |
-| Logic cells | planned 25,000 / 16,000 | 25,004 | 43,014 (filter lanes; limit 48,000) |
-| Static IR drop | 1.0% / 2.0% | 0.17% | not yet measured |
+| Setup slack, SS, func | >= 0 | +48.3 ps | +43.7 ps |
+| Hold slack, FF | >= 0 | +12.8 ps | +8.8 ps |
+| Setup slack, SS, shift | >= 0 | +736 ps | +748 ps |
+| Clock insertion, flat, SS | <= 595 ps | 177 ps (partition alone) | 470 ps (own check) |
+| Clock skew, flat | <= 100 ps | 19 ps | 53 ps (own check) |
+| Flat timing, both levels | met | | setup +45.5 ps, hold +8.8 ps (own check) |
+| Utilization | 54% / 52% | 54.6% | 51.6% |
+| Logic cells | planned 25,000 / 16,000 | 26,190 | 43,471 (synthesized; filter lanes) |
+| Power, sustained workload | | 36.0 mW | 290.6 mW |
+| Static IR drop | 1.0% / 2.0% | 0.21% | passed (under 2.0%) |
 | DRC, router violations | 0 | 0, 0 | 0, 0 |
-| Translations per cycle | >= 3.96 | | 3.750 (open) |
-| Bench, coverage | all pass, 90% | pass, 99.7% lines | pass, 99.0% lines |
-| Mutants caught | 26 of 30, 14 of 20 | 30, 17 | 27, 18 |
+| Translations per cycle | >= 3.96 | | 3.986 (3.985 to 3.992 over six seeds) |
+| Bench, coverage | all pass, 90% | pass, 99.7% lines, 98.6% branches | pass |
+| Mutants caught | 85% of 30, 70% of 20 | 30, 17 | 25 (fail), control passed |
 
 Open items:
 
-- Throughput on the sustained workload is 3.750 translations per cycle against
-  3.96. The loss is RETRY completions: shared reads wait about 32 cycles for
-  snoops, so the ports' shared buffers fill. The filter lanes run at about 0.32
-  lookups per cycle with no retries. Lowering the output aging limit made it
-  worse (3.356 at 2 cycles, 3.550 at 4), so the fix lies in the buffer's size or
-  the snoop round trip.
-- The top's scan-enable tree breaks the slew limit at 29 pins.
-- The estimated per-layer R and C are still the platform's values: M2
-  resistance is 42% and M4 capacitance 33% above OpenRCX extraction, against a
-  5% requirement. Global-route slack correlates within 30 ps for 96.9% of the
-  near-critical endpoints (partition) and 98.8% (top), which meets its 90%.
-- The synthesis and floorplan stages read about 300 ps worse than the signed-off
-  slack, outside their written margins (150 and 120 ps), because they are timed
-  before high-fanout buffering.
-- The top's netlist renames eight scan-out nets that its SPEF keeps, so the flat
-  checks stop on the real files; the flat figures above were taken on a copy of
-  the SPEF with the names restored.
-- The figures recorded for the sign-off command's record check
-  (`runs/signoff.csv`) are not yet written.
+- The top's mutant check: 25 of 30 on the bench of commit `539c070`. A
+  further whole run of the top on the bench of commit `9f8672d` was started;
+  its verdict is recorded in `runs/top_signoff.rst` once it ends.
+- Stage margins: synthesis and floorplan read about -311 ps against a
+  signed-off +48 ps (margins 150 and 120 ps), because they are timed before
+  the buffering of high-fanout nets such as the ring write data into the 16
+  decoders (fanout 119). Placement, clock tree and route are within theirs.
+- Per-layer RC: the partition's estimates are within 3.4% of OpenRCX. The
+  top's were calibrated on an earlier top layout and were 5 to 9% off in
+  capacitance on layers M3 to M7 before that; their figure on the final
+  layout is in `runs/top_signoff.rst`.
+- The signed-off slack of both levels comes from abstract and typical-only
+  SRAM views (fakeram and fakeregfile), so it is an estimate there.
 
 ## Building
 
@@ -79,7 +79,8 @@ models. `build/` may be a link to a cache folder.
 | `make ci` | what CI runs (the test command) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make clock-check flat-timing scan-shift four-state correlation` | the project's own checks |
-| `make LEVEL=<level> signoff-full` | the whole sign-off run of a level |
+| `make LEVEL=<level> signoff-full` | the whole sign-off run of a level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both levels to GDS, both whole runs and the project's own checks |
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench and mutant checks on both levels, the partition's flow through placement
