@@ -56,6 +56,6 @@ The larger buffer moved the outlines, which are now as below.
 Level       Die (um)              Core (um)             Utilization
 ==========  ====================  ====================  ==================
 atu_port    123.714 x 132.300     121.554 x 130.140     54.6% routed
-atu_slice   559.116 x 279.450     556.956 x 277.290     51.6% routed
+atu_slice   559.116 x 279.450     556.956 x 277.290     51.4% routed
 ==========  ====================  ====================  ==================
 

@@ -38,7 +38,7 @@ those whole runs and from the project's own checks on the same layouts
 | Clock insertion, flat, SS | <= 595 ps | 177 ps (partition alone) | 470 ps (own check) |
 | Clock skew, flat | <= 100 ps | 19 ps | 53 ps (own check) |
 | Flat timing, both levels | met | | setup +45.5 ps, hold +8.8 ps (own check) |
-| Utilization | 54% / 52% | 54.6% | 51.6% |
+| Utilization | 54% / 52% | 54.6% | 51.4% (own check) |
 | Logic cells | planned 25,000 / 16,000 | 26,190 | 43,471 (synthesized; filter lanes) |
 | Power, sustained workload | | 36.0 mW | 290.6 mW |
 | Static IR drop | 1.0% / 2.0% | 0.21% | passed (under 2.0%) |
