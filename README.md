@@ -52,14 +52,15 @@ Open items:
 - The top's mutant check: 25 of 30 on the bench of commit `539c070`. A
   further whole run of the top on the bench of commit `9f8672d` was started;
   its verdict is recorded in `runs/top_signoff.rst` once it ends.
-- Stage margins: synthesis and floorplan read about -311 ps against a
-  signed-off +48 ps (margins 150 and 120 ps), because they are timed before
-  the buffering of high-fanout nets such as the ring write data into the 16
-  decoders (fanout 119). Placement, clock tree and route are within theirs.
-- Per-layer RC: the partition's estimates are within 3.4% of OpenRCX. The
-  top's were calibrated on an earlier top layout and were 5 to 9% off in
-  capacitance on layers M3 to M7 before that; their figure on the final
-  layout is in `runs/top_signoff.rst`.
+- Stage margins: the partition's synthesis and floorplan stages read -225
+  and -229 ps against a signed-off +48 ps (margins 150 and 120 ps), because
+  they are timed before the buffering of high-fanout nets such as the ring
+  write data into the 16 decoders (fanout 119). Placement, clock tree and
+  route are within theirs.
+- Per-layer RC: the partition's estimates are within 1.6% of OpenRCX except
+  M6 capacitance (-5.7%, limit 5%). The top's were calibrated on an earlier
+  top layout, where they were 5 to 9% off in capacitance on M3 to M7, and
+  have not been measured on the final top layout.
 - The signed-off slack of both levels comes from abstract and typical-only
   SRAM views (fakeram and fakeregfile), so it is an estimate there.
 
