@@ -34,6 +34,7 @@ P8     atu_port   GDS              +49.0     0       +12.6   0         0      8,
 T5     atu_slice  GDS              +62.6     0       +10.3   0         0      79,209   51.4    top_signoff.rst
 P9     atu_port   GDS, sign-off    +48.3     0       +12.8   0         0      5,764    54.6    top_signoff.rst
 T6     atu_slice  GDS, sign-off    +43.7     0       +8.8    0         0      9,024    51.6    top_signoff.rst
+T7     atu_slice  sign-off         +43.7     0       +8.8    0         0      9,024    51.6    top_signoff.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -47,7 +48,8 @@ T3 is the first whole sign-off run of the top, on the layouts of commit
 ``8d0a3f7``. T4 to T6 and P7 to P9 follow its fixes: the top's port buffers
 in a north band, the larger shared buffer and its outline, the top's power
 grid and writebacks first on ``sf_req``. P9 and T6 are the current layouts
-(commit ``20306f8`` and later), and their whole sign-off runs are recorded in
-``signoff.csv``. Area columns mix two figures, as before: the flow's design
+(commit ``20306f8`` and later). T7 is the top's second whole run on T6's
+layouts, with the testbench of commit ``9f8672d``; it and P9 gave SIGNOFF
+PASS and are recorded in ``signoff.csv``. Area columns mix two figures, as before: the flow's design
 area (T5, P8) and the sign-off command's cell area (T3, P9, T6).
 

@@ -188,3 +188,31 @@ hold +8.8 ps (FF); shift setup +730.5 ps, hold +10.9 ps. Every scan chain of
 both routed netlists returns its pattern, and the four-state simulation finds
 every control output known for 1,000 cycles after reset at both levels. The
 floorplan check passes at both levels.
+
+4.4 Top, run T7
+---------------
+
+The whole run of the top on the same layouts with the testbench of commit
+``9f8672d`` passed and recorded its figures (``signoff.csv``). Slack and
+power are those of T6; the workload gives 3.992 translations per cycle with
+the new device base, and the mutant check caught 26 of 30 mutants and 19 of
+20 in control logic.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 606 s
+   PASS  coverage     3 of 3 items passed, 696 s
+   PASS  mutants      2 of 2 items passed, 967 s
+   PASS  power        4 of 4 items passed, 2348 s
+   PASS  electrical   13 of 13 items passed, 2558 s
+   PASS  slack        48 of 48 items passed, 2559 s
+   PASS  ir           2 of 2 items passed, 5744 s
+   PASS  routing      6 of 6 items passed, 6331 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS atu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+As for the partition, the lock check was not applicable in the working copy
+that ran it; ``make ci`` compares the locked limits, and its run in a clean
+clone on commit ``52f1d7b`` passed 7 of 7 steps.
+

@@ -17,15 +17,13 @@ south, the filter and its SRAMs in the south band.
 
 ## Status
 
-The partition `atu_port` is **signed off**: its whole sign-off run on the
-layout of commit `20306f8` gave SIGNOFF PASS (26 checks passed, the rest not
-applicable), and its figures are recorded in `runs/signoff.csv`. The top
-`atu_slice` is **not yet signed off**. Its whole run on the layouts of commit
-`539c070` passed 27 checks and failed one: the mutant check caught 25 of 30
-mutants, below 85%. The top bench of commit `9f8672d` reads back the window
-registers with a device base that has high bits set, for the survivor on that
-path; see the open items for the run that judges it. The RTL changed after
-the freeze for the throughput goal and a review finding
+Both levels are **signed off**. The partition's whole sign-off run on the
+layout of commit `20306f8` and the top's on the layouts of commit `539c070`
+with the testbench of commit `9f8672d` gave SIGNOFF PASS, and both runs'
+figures are recorded in `runs/signoff.csv`. The top's first whole run on those
+layouts had failed only the mutant check (25 of 30), which the testbench of
+`9f8672d` answers (26 of 30). The RTL changed after the freeze for the
+throughput goal and a review finding
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The figures below come from
 those whole runs and from the project's own checks on the same layouts
 ([runs/top_signoff.rst](runs/top_signoff.rst)).
@@ -45,13 +43,12 @@ those whole runs and from the project's own checks on the same layouts
 | DRC, router violations | 0 | 0, 0 | 0, 0 |
 | Translations per cycle | >= 3.96 | | 3.986 (3.985 to 3.992 over six seeds) |
 | Bench, coverage | all pass, 90% | pass, 99.7% lines, 98.6% branches | pass |
-| Mutants caught | 85% of 30, 70% of 20 | 30, 17 | 25 (fail), control passed |
+| Mutants caught | 85% of 30, 70% of 20 | 30, 17 | 26, 19 |
 
 Open items:
 
-- The top's mutant check: 25 of 30 on the bench of commit `539c070`. A
-  further whole run of the top on the bench of commit `9f8672d` was started;
-  its verdict is recorded in `runs/top_signoff.rst` once it ends.
+- Four mutants of the top survive (26 of 30 caught, above the 85%): each is
+  listed in `runs/top_signoff.rst` with the test that it needs.
 - Stage margins: the partition's synthesis and floorplan stages read -225
   and -229 ps against a signed-off +48 ps (margins 150 and 120 ps), because
   they are timed before the buffering of high-fanout nets such as the ring
