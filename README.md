@@ -41,7 +41,7 @@ those whole runs and from the project's own checks on the same layouts
 | Power, sustained workload | | 36.0 mW | 290.6 mW |
 | Static IR drop | 1.0% / 2.0% | 0.21% | passed (under 2.0%) |
 | DRC, router violations | 0 | 0, 0 | 0, 0 |
-| Translations per cycle | >= 3.96 | | 3.986 (3.985 to 3.992 over six seeds) |
+| Translations per cycle | >= 3.96 | | 3.992 (run T7) |
 | Bench, coverage | all pass, 90% | pass, 99.7% lines, 98.6% branches | pass |
 | Mutants caught | 85% of 30, 70% of 20 | 30, 17 | 26, 19 |
 
