@@ -42,3 +42,12 @@ macro_mw.fakeram_256x64 = 3.0
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# the outline of the frozen RTL at 54% utilization: 123.714 x 132.300 um
+[[goal]]
+figure = "die_area_um2"
+max    = 16400

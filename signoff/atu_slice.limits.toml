@@ -76,3 +76,13 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_translations_per_cycle"
 min    = 3.96
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# the outline of the frozen RTL at 52% utilization: 559.116 x 279.450 um,
+# a 2:1 rectangle with the four partitions at their full outline
+[[goal]]
+figure = "die_area_um2"
+max    = 156300
