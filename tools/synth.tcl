@@ -65,6 +65,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # The synthesis margin comes on top of the clock uncertainty.
 set_clock_uncertainty -setup [expr {30 + $margin_synth}] [all_clocks]
 
+# Nets into many register data pins are buffered here, as layout would, so
+# that the synthesis and floorplan timing sees them (ring write data reaches
+# 119 pins). The flow keeps these buffers.
+set_layout_estimate -figures {pin_trees 16 hand_over 0}
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
