@@ -35,7 +35,7 @@ SDCS      := $(FUNC_SDC) $(SHIFT_SDC)
 # Flow scripts that are no stage of their own, sourced by the stages.
 FLOW_HELPERS = $(sort $(filter-out flow/%_floorplan.tcl flow/%_pdn.tcl flow/%_place.tcl flow/%_cts.tcl \
                  flow/%_route.tcl flow/%_finish.tcl flow/%_eco.tcl flow/%_views.tcl flow/gds.py \
-                 flow/picture.tcl,$(wildcard flow/*.tcl flow/*.py)))
+                 flow/picture.tcl flow/size_by_module.py,$(wildcard flow/*.tcl flow/*.py)))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -102,6 +102,15 @@ $(BUILD)/1_synth.sum: FORCE $(TECH_FILES)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	$(call synthesize)
+
+# Logic cells by module, from a synthesis that keeps every module, for the
+# size table of the specification
+.PHONY: sizes
+sizes:
+	BY_MODULE=1 $(MAKE) LEVEL=$(LEVEL) BUILD=build/modules/$(LEVEL) synth
+	python3 flow/size_by_module.py build/modules/$(LEVEL)/1_synth_modules.rpt --top $(LEVEL) --depth 5 \
+	  > build/modules/$(LEVEL)/sizes.txt
+	cat build/modules/$(LEVEL)/sizes.txt
 
 # ----------------------------------------------------------------------------
 # Layout stages
