@@ -46,6 +46,13 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_n ring_rst_n}
 
+# A count by module keeps every module, with logic optimized across their
+# borders; it serves the size table only and is never laid out.
+set by_module [expr {[info exists ::env(BY_MODULE)] && $::env(BY_MODULE)}]
+if {$by_module} {
+  set_keep_hierarchy -all -across
+}
+
 if {$level eq "atu_slice"} {
   read_rtl -top atu_slice -blackbox atu_port {*}$sources
 } else {
@@ -85,6 +92,9 @@ write_netlist $build/1_synth.v
 
 report_results                            > $build/1_synth_results.rpt
 report_cell_usage -flat                   > $build/1_synth_cells.rpt
+if {$by_module} {
+  report_cell_usage                       > $build/1_synth_modules.rpt
+}
 report_estimate -path_count 4             > $build/1_synth_estimate.rpt
 report_checks -path_count 20 -format full > $build/1_synth_paths.rpt
 report_check_types -violators             > $build/1_synth_electrical.rpt
