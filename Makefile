@@ -35,7 +35,7 @@ SDCS      := $(FUNC_SDC) $(SHIFT_SDC)
 # Flow scripts that are no stage of their own, sourced by the stages.
 FLOW_HELPERS = $(sort $(filter-out flow/%_floorplan.tcl flow/%_pdn.tcl flow/%_place.tcl flow/%_cts.tcl \
                  flow/%_route.tcl flow/%_finish.tcl flow/%_eco.tcl flow/%_views.tcl flow/gds.py \
-                 flow/picture.tcl flow/size_by_module.py,$(wildcard flow/*.tcl flow/*.py)))
+                 flow/picture.tcl flow/size_by_module.py flow/handoff.tcl flow/manifest.py,$(wildcard flow/*.tcl flow/*.py)))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -312,7 +312,7 @@ signoff-full:
 # Every step runs; the target fails at the end if any step failed.
 SIGNOFF_STEPS := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
                  clock-check flat-timing scan-shift four-state correlation \
-                 LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan
+                 LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan handoff
 
 signoff:
 	@mkdir -p build/signoff_steps; failed=0; \
@@ -325,6 +325,65 @@ signoff:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+
+# The final layouts, the partition's views and the correlation tables are
+# only read here. A missing one stops the target, and none is built again.
+HANDOFF    := build/handoff
+PORT_VIEWS := atu_port.lef atu_port_ss.lib atu_port_tt.lib atu_port_ff.lib
+
+# $(call handoff_copy,TARGET,SOURCE[,MAKER]) copies SOURCE when the content
+# differs. MAKER is the target that writes a missing SOURCE.
+define handoff_copy
+$1: FORCE
+	@mkdir -p $$(@D)
+	@test -f $2 || { echo "handoff: $2 is missing$(if $3, (make $3 writes it))"; exit 1; }
+	@cmp -s $2 $$@ || { cp $2 $$@; echo "handoff: $$@ from $2"; }
+endef
+
+handoff_inputs = flow/handoff.tcl flow/settings/$1.tcl build/$1/7_final.odb $(TECH)/tech.tcl \
+                 $(if $(filter atu_slice,$1),$(PORT_BUILD)/atu_port.lef)
+
+handoff_files = $(addprefix $(HANDOFF)/$1/,$1.v $1.pg.v $1_ss.spef $1_ff.spef $1.gds $1.func.sdc $1.shift.sdc \
+                  correlation.txt tech/tech.tcl tech/margins.tcl tech/rc_$1.tcl \
+                  $(if $(filter atu_port,$1),$(PORT_VIEWS)))
+
+# $(call handoff_rules,LEVEL) gathers the files of one level. The level's
+# names follow RUN_ENV on the router's command line, so they take precedence.
+define handoff_rules
+$(HANDOFF)/logs/$1.sum: FORCE
+	$$(call stamp,$$@,$(call handoff_inputs,$1),$1)
+
+$(addprefix $(HANDOFF)/$1/,$1.v $1.pg.v $1_ss.spef $1_ff.spef) &: $(HANDOFF)/logs/$1.sum
+	@mkdir -p $(HANDOFF)/$1
+	$$(call route,flow/handoff.tcl,$(HANDOFF)/logs/$1.log,LEVEL=$1 BUILD=build/$1 HANDOFF=$(HANDOFF)/$1)
+
+$(call handoff_copy,$(HANDOFF)/$1/$1.gds,build/$1/7_final.gds,LEVEL=$1 gds)
+$(call handoff_copy,$(HANDOFF)/$1/$1.func.sdc,constraints/$1.func.sdc)
+$(call handoff_copy,$(HANDOFF)/$1/$1.shift.sdc,constraints/$1.shift.sdc)
+$(call handoff_copy,$(HANDOFF)/$1/correlation.txt,build/checks/$1/correlation.txt,correlation-$1)
+$(call handoff_copy,$(HANDOFF)/$1/tech/tech.tcl,$(TECH)/tech.tcl,tech)
+$(call handoff_copy,$(HANDOFF)/$1/tech/margins.tcl,$(TECH)/margins.tcl,tech)
+$(call handoff_copy,$(HANDOFF)/$1/tech/rc_$1.tcl,$(TECH)/rc_$1.tcl,tech)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+$(foreach view,$(PORT_VIEWS),$(eval $(call handoff_copy,$(HANDOFF)/atu_port/$(view),$(PORT_BUILD)/$(view),LEVEL=atu_port views)))
+
+# Manifest
+HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.py
+	$(PIN) python3 flow/manifest.py --root $(HANDOFF) --out $@ $(HANDOFF_FILES)
+
+handoff: $(HANDOFF)/MANIFEST
+	@head -3 $<
 
 # ----------------------------------------------------------------------------
 # Checks that sign-off leaves out
