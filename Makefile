@@ -460,19 +460,23 @@ $(addprefix four-state-,$(LEVELS)): four-state-%: $(CELL_MODELS)
 
 # Wire values, global-route slack and stage slack against extraction and
 # sign-off. Every part runs, and the tables say which parts fail.
+# CORRELATION_TABLES=rc gives the wire values alone, without the stage runs.
 CORRELATION_STAGES := synth floorplan place cts route
+CORRELATION_TABLES ?= rc slack stage
 
 $(addprefix correlation-,$(LEVELS)): correlation-%: $(TECH_FILES)
 	@mkdir -p $(CHECKS)/$*
 	@rm -f $(CHECKS)/$*/layer_rc.txt $(CHECKS)/$*/endpoints.txt $(CHECKS)/$*/stage_*.txt
+ifneq ($(filter rc,$(CORRELATION_TABLES)),)
 	@LEVEL=$* BUILD=build/$* TECH=$(TECH) RESULT=$(CHECKS)/$*/layer_rc.txt $(PIN) timeout 3600 \
 	  openroad -threads $(THREADS) -exit checks/correlation_rc.tcl > $(CHECKS)/$*/layer_rc.log 2>&1 \
 	  || grep '^correlation:' $(CHECKS)/$*/layer_rc.log || tail -5 $(CHECKS)/$*/layer_rc.log
-	@for stage in $(CORRELATION_STAGES); do \
+endif
+	@for stage in $(if $(filter slack stage,$(CORRELATION_TABLES)),$(CORRELATION_STAGES)); do \
 	  $(MAKE) --no-print-directory correlation-stage LEVEL=$* STAGE=$$stage || true; \
 	done
 	python3 checks/correlation.py --level $* --results $(CHECKS)/$* --margins $(TECH)/margins.tcl \
-	  --signoff $(SIGNOFF_REPORT_$*) --out $(CHECKS)/$*/correlation.txt
+	  --signoff $(SIGNOFF_REPORT_$*) --tables $(CORRELATION_TABLES) --out $(CHECKS)/$*/correlation.txt
 
 .PHONY: correlation-stage
 correlation-stage:

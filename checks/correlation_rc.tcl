@@ -96,13 +96,14 @@ foreach net [$block getNets] {
     }
     set name [$layer getName]
     if {![dict exists $sums $name]} {
-      dict set sums $name {0 0.0 0.0 0.0}
+      dict set sums $name {0 0.0 0.0 0.0 0.0}
     }
-    lassign [dict get $sums $name] count total_length resistance capacitance
+    lassign [dict get $sums $name] count total_length resistance capacitance ground
     dict set sums $name [list [incr count] \
       [expr {$total_length + $length}] \
       [expr {$resistance + [$segment getResistance 0]}] \
-      [expr {$capacitance + [$segment getCapacitance 0 1.0]}]]
+      [expr {$capacitance + [$segment getCapacitance 0 1.0]}] \
+      [expr {$ground + [$segment getCapacitance 0 0.0]}]]
   }
 }
 if {$unlinked > 0} {
@@ -117,23 +118,24 @@ if {$nets == 0} {
 # ---------------------------------------------------------------------------
 
 # Columns: layer, estimated R (kohm/um, vias kohm a cut) and C (fF/um),
-# segments, length (um), extracted R (ohm) and C (fF).
+# segments, length (um), extracted R (ohm), C (fF) and C without coupling (fF).
 set file [open $result w]
 dict for {name values} $estimate {
   lassign $values estimated_r estimated_c
-  lassign {0 0.0 0.0 0.0} count total_length resistance capacitance
+  lassign {0 0.0 0.0 0.0 0.0} count total_length resistance capacitance ground
   if {[dict exists $sums $name]} {
-    lassign [dict get $sums $name] count total_length resistance capacitance
+    lassign [dict get $sums $name] count total_length resistance capacitance ground
   }
   if {$estimated_c eq ""} {
     set estimated_c -
   }
-  puts $file [format "%s %s %s %d %.3f %.3f %.6f" $name $estimated_r $estimated_c $count $total_length $resistance $capacitance]
+  puts $file [format "%s %s %s %d %.3f %.3f %.6f %.6f" $name $estimated_r $estimated_c $count $total_length \
+    $resistance $capacitance $ground]
 }
 dict for {name values} $sums {
   if {![dict exists $estimate $name]} {
-    lassign $values count total_length resistance capacitance
-    puts $file [format "%s - - %d %.3f %.3f %.6f" $name $count $total_length $resistance $capacitance]
+    lassign $values count total_length resistance capacitance ground
+    puts $file [format "%s - - %d %.3f %.3f %.6f %.6f" $name $count $total_length $resistance $capacitance $ground]
   }
 }
 close $file

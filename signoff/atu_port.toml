@@ -151,3 +151,55 @@ reason = "access and answer fields held stable by the ring handshake and taken o
 what   = "unread_input"
 names  = ["birsp_msg[15]", "birsp_msg[16]", "birsp_msg[17]", "birsp_msg[18]", "birsp_msg[19]", "birsp_msg[20]", "birsp_msg[21]", "birsp_msg[22]", "birsp_msg[23]", "birsp_msg[24]", "birsp_msg[25]", "birsp_msg[26]", "birsp_msg[27]", "birsp_msg[28]", "birsp_msg[29]", "birsp_msg[30]", "birsp_msg[31]", "req_hdr[72]", "req_hdr[73]", "req_hdr[74]", "req_hdr[75]", "req_hdr[76]", "req_hdr[77]", "req_hdr[78]", "req_hdr[79]", "req_hdr[80]", "req_hdr[81]", "req_hdr[82]", "req_hdr[83]", "req_hdr[84]"]
 reason = "bits that the interface specification (sections 4.1 and 4.6) defines as ignored"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Each own check of the Makefile rejects one planted fault. The Makefile pins
+# its tools to CPUS, so each command hands it the cores that sign-off itself
+# was given.
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/cut_scan_chain.py"
+command = 'make scan-shift-atu_port THREADS=1 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "scan_shift: FAIL, 1 of 8 chains do not return their pattern"
+needs   = ["build/atu_port/7_final.v"]
+
+[[fault]]
+name    = "late_clock_leaf"
+build   = "python3 tests/faults/slow_clock_leaf.py"
+command = 'make clock-check-atu_port THREADS=1 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "clock_tree: FAIL clk skew"
+needs   = ["build/atu_port/7_final.v", "build/atu_port/7_final.spef"]
+
+[[fault]]
+name    = "flat_setup_path"
+build   = "python3 tests/faults/load_data_net.py"
+command = 'make flat-timing-atu_port THREADS=1 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "flat_timing: FAIL setup WNS"
+needs   = ["build/atu_port/7_final.v", "build/atu_port/7_final.spef"]
+
+[[fault]]
+name    = "state_reset_dropped"
+build   = "python3 tests/faults/drop_state_reset.py"
+command = 'make four-state-atu_port THREADS=1 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "four_state: FAIL, 1 of 9 control outputs unknown after reset"
+needs   = ["build/atu_port/7_final.v"]
+
+# Only the wire value table is made, without the stage runs of the check.
+[[fault]]
+name    = "layer_rc_scaled"
+build   = "python3 tests/faults/scale_layer_rc.py"
+command = 'make correlation-atu_port CORRELATION_TABLES=rc THREADS=1 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "correlation: FAIL a: M4 capacitance off by +10"
+needs   = ["build/atu_port/7_final.def"]
+
+# The technology set-up allows less SLVT than the layout holds. The check
+# runs without make, which would rebuild the layout on the changed set-up.
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/tighten_slvt_limit.py"
+command = "python3 checks/floorplan.py --level atu_port build/atu_port/7_final.def"
+says    = "FAIL threshold voltage"
+needs   = ["build/atu_port/7_final.def"]

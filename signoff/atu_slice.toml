@@ -155,3 +155,16 @@ reason = "access and answer fields held stable by the ring handshake and taken o
 # constrained rate.
 [power]
 workload = "test=workload +ring_at_speed"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Channels between partitions exist only at the top. The check reads the
+# final DEF directly, since its make target would first remake the placement.
+[[fault]]
+name    = "wide_channel"
+build   = "python3 tests/faults/move_partition.py"
+command = "python3 checks/floorplan.py --level atu_slice build/atu_slice/7_final.def"
+says    = "FAIL channel widths"
+needs   = ["build/atu_slice/7_final.def"]
