@@ -34,7 +34,7 @@ proc array_of {items} {
 set fields {}
 foreach name {utilization core_margin macro_halo block_snap partition_north_space
               channel_max route_max_layer grid_pin_layer sram_master
-              partition_master filter_master lane_pattern sync_pattern} {
+              partition_master filter_master lane_pattern sync_pattern slvt_max_share} {
   if {[info exists $name]} { lappend fields "[quote $name]: [quote [set $name]]" }
 }
 foreach name {util_placed util_routed block_lefs scan_entry_pins} {
@@ -215,6 +215,24 @@ def check_utilization(report, design, masters, settings, stage):
                 "%.1f%% of a %.1f um2 core (%s window %g to %g%%, final target %g%%)"
                 % (utilization, core_area, stage, window[0], window[1], 100 * float(settings["utilization"])))
     return core
+
+
+def check_threshold_voltage(report, design, masters, settings):
+    limit = float(settings["slvt_max_share"])
+    counts = {"R": 0, "L": 0, "SL": 0}
+    for component in design["components"].values():
+        master = component["master"]
+        if master.startswith(("FILLER", "DECAP")) or masters[master]["class"] == "CORE SPACER":
+            continue
+        match = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
+        if match:
+            counts[match.group(1)] += 1
+    total = sum(counts.values())
+    share = counts["SL"] / total if total else 1.0
+    report.item("threshold voltage", total > 0 and share <= limit,
+                "SLVT %.1f%% of %d cell instances (LVT %.1f%%, RVT %.1f%%), at most %g%%"
+                % (100 * share, total, 100.0 * counts["L"] / max(total, 1), 100.0 * counts["R"] / max(total, 1),
+                   100 * limit))
 
 
 def check_keepouts(report, design, masters, settings):
@@ -493,7 +511,7 @@ def main():
     try:
         if args.def_file is None:
             build = os.environ.get("BUILD", os.path.join("build", args.level or "atu_port"))
-            stages = [os.path.join(build, s + ".def") for s in ("7_eco", "6_route", "5_cts", "4_place")]
+            stages = [os.path.join(build, s + ".def") for s in ("7_final", "6_route", "5_cts", "4_place")]
             args.def_file = next((s for s in stages if os.path.exists(s)), stages[-1])
         design = read_def(args.def_file)
         level = args.level or design["name"]
@@ -505,6 +523,7 @@ def main():
         supply_layer = settings["grid_pin_layer"]
         print("floorplan check of %s (%s, %s)" % (args.def_file, level, stage))
         core = check_utilization(report, design, masters, settings, stage)
+        check_threshold_voltage(report, design, masters, settings)
         check_keepouts(report, design, masters, settings)
         partitions = []
         if "partition_master" in settings:
