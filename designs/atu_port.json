@@ -70,7 +70,8 @@
       "+test=shared",
       "+test=backpressure",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=slow_core"
     ]
   },
   "spec": "doc/spec.rst",

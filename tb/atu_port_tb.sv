@@ -237,6 +237,7 @@ module atu_port_tb;
   int  snoop_percent;
   int  retry_percent;
   int  writeback_retry_percent;
+  int  retry_once_tag;
   int  answer_min;
   int  answer_max;
   int  response_max;
@@ -274,6 +275,7 @@ module atu_port_tb;
     snoop_percent   = 0;
     retry_percent   = 15;
     writeback_retry_percent = 0;
+    retry_once_tag  = -1;
     answer_min      = 3;
     answer_max      = 20;
     response_max    = 16;
@@ -524,6 +526,10 @@ module atu_port_tb;
     answer.tag   = tag;
     answer.retry = chance(message[1:0] == 2'(OP_WRITEBACK) ? writeback_retry_percent : retry_percent);
     answer.held  = 0;
+    if (tag == retry_once_tag) begin
+      answer.retry   = 1;
+      retry_once_tag = -1;
+    end
     answers.push_back(answer);
   endfunction
 
@@ -1357,6 +1363,8 @@ module atu_port_tb;
   // waits on sf_req. The first writeback is retried and two of the reads
   // granted, and two more writebacks take their entries. The retried
   // writeback is the oldest waiting header, so it goes to the filter next.
+  // The second writeback, which holds the last entry, is retried once when
+  // sf_req is released.
   task automatic retried_writeback(input int first);
     logic [51:0]  hpa;
     logic [127:0] first_read;
@@ -1399,8 +1407,12 @@ module atu_port_tb;
       directed.push_back(make_request(random_header(hpa, OP_WRITEBACK)));
     end
     wait_cycles(40);
-    sf_req_hold = 0;
+    retry_once_tag = BUFFER_SIZE - 1;
+    sf_req_hold    = 0;
     wait_cycles(40);
+    if (retry_once_tag >= 0) begin
+      fail($sformatf("age order: writeback in entry %0d not sent to the filter", retry_once_tag));
+    end
     foreach (answers[a]) begin
       answers[a].held = 0;
     end
@@ -1532,6 +1544,63 @@ module atu_port_tb;
     if (value[31:0] != 32'(local_answers - locals)) begin
       fail($sformatf("local snoop counter %0d, local answers seen %0d", value[31:0], local_answers - locals));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: slow_core
+  // ---------------------------------------------------------------------------
+
+  // Register accesses with the core clock four times slower than the ring
+  // clock. The ring side then takes the answer within the first core cycle
+  // of the acknowledge, so the node must hold the answer from the edge that
+  // raises it. Neighbouring accesses differ in status or data.
+  task automatic run_slow_core();
+    int  index;
+    real stated;
+
+    configure_base();
+    wait_quiet(1000, "slow core set-up");
+    stated    = period_ns;
+    period_ns = 4.0 * RING_PERIOD;
+    wait_cycles(4);
+
+    // Decoder and window registers, each followed by a missing address
+    for (int n = 0; n < 2; n++) begin
+      for (int f = 0; f < 5; f++) begin
+        u_ring.read_expect(0, 16'(16 * n + f));
+        u_ring.read_expect(0, REG_WINDOW + 16'(4 * f + 3));
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int f = 0; f < 3; f++) begin
+        u_ring.read_expect(0, REG_WINDOW + 16'(4 * w + f));
+      end
+    end
+
+    // Staging writes, a refused commit and table entries
+    u_ring.write_expect(0, 16'(16 * 3 + 2), 64'({3'd7, 3'd0}));
+    u_ring.write_expect(0, 16'(16 * 3 + 4), 64'd1);
+    u_ring.read_expect(0, 16'(16 * 3 + 4));
+    u_ring.read_expect(0, 16'(16 * 3 + 2));
+    for (int k = 0; k < 4; k++) begin
+      index = 720 + k;
+      u_ring.write_expect(0, REG_ENTRY + 16'(index), random64());
+      u_ring.read_expect(0, REG_ENTRY + 16'(index));
+      u_ring.read_expect(0, 16'h0C00 + 16'(k));
+      u_ring.write_expect(0, REG_RAW + 16'(index), random64());
+      u_ring.read_expect(0, REG_ENTRY + 16'(index));
+    end
+
+    // Translation at the slow clock, then at the stated one
+    mode = MODE_MIXED;
+    wait_cycles(300);
+    mode = MODE_OFF;
+    wait_quiet(2000, "slow core");
+    period_ns = stated;
+    mode      = MODE_MIXED;
+    wait_cycles(500);
+    mode = MODE_OFF;
+    wait_quiet(2000, "slow core");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1751,6 +1820,7 @@ module atu_port_tb;
       "backpressure": run_backpressure();
       "reset":        run_reset();
       "workload":     run_workload();
+      "slow_core":    run_slow_core();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -51,7 +51,8 @@ module atu_slice_tb;
   end
 
   // The ring runs at its own 100 MHz except while a run loads its
-  // configuration, when it runs five times faster to save simulation time.
+  // configuration, when it runs five times faster to save simulation time,
+  // and while the check-bit sweep arms its injections, twenty times faster.
   initial begin
     ring_half = RING_HALF;
     #(RING_PHASE);
@@ -305,6 +306,8 @@ module atu_slice_tb;
     logic [15:0]   next_tag       [PORTS];
     event_t        events         [$];
     snoop_record_t snoop_log      [$];
+    bit            log_crossbar   [PORTS];
+    logic [127:0]  crossbar_log   [PORTS][$];
 
     // God's view for the checks, keyed by device line {dla, dev}
     int            holder_state   [logic [56:0]];
@@ -383,6 +386,7 @@ module atu_slice_tb;
         hot_address[p]     = '0;
         hot_percent[p]     = 0;
         offered[p]         = 0;
+        log_crossbar[p]    = 0;
       end
       model_clear();
     endfunction
@@ -675,6 +679,9 @@ module atu_slice_tb;
       int          value;
       id = {2'(p), header[71:56]};
       xbar_total++;
+      if (log_crossbar[p]) begin
+        crossbar_log[p].push_back(header);
+      end
       if (!outstanding.exists(id)) begin
         return;
       end
@@ -1999,6 +2006,106 @@ module atu_slice_tb;
   // Run: backpressure
   // ---------------------------------------------------------------------------
 
+  // Granted headers leave oldest grant first. Host p parks READ_LIMIT reads
+  // on lines that host q holds exclusive and answers late, which fills the
+  // shared buffer up to its reserved entries. With its crossbar port held,
+  // it then sends two writebacks, which take those entries, and three
+  // private headers, which fill the output queue ahead of the writebacks'
+  // grants. The reads are granted later, so the writebacks must leave first.
+  task automatic grant_order(input int p);
+    int           q;
+    int           reads   [READ_LIMIT];
+    int           written [2];
+    int           waited;
+    logic [127:0] shared  [$];
+
+    q = (p + 1) % PORTS;
+    model.error_percent[p] = 0;
+    for (int k = 0; k < READ_LIMIT; k++) begin
+      reads[k] = model.line_at(k % 4, 110 + k / 4, p);
+      model.host_request(q, OP_RD_OWN, reads[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      written[k] = model.line_at(k, 116, p);
+      model.host_request(p, OP_RD_OWN, written[k]);
+    end
+    wait_quiet(4000, "grant order lines");
+    for (int k = 0; k < 2; k++) begin
+      model.host_write_line(p, written[k]);
+    end
+
+    model.snoop_delay[q] = 300;
+    for (int k = 0; k < READ_LIMIT; k++) begin
+      model.host_request(p, OP_RD_SHARED, reads[k]);
+    end
+    wait_cycles(60);
+    model.xbar_hold[p] = 1;
+    for (int k = 0; k < 2; k++) begin
+      model.host_request(p, OP_WRITEBACK, written[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      model.directed[p].push_back(model.make_private(p));
+    end
+    waited = 0;
+    while ((model.snooped_keys[q].size() != 0 || model.answers[q].size() != 0) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(60);
+
+    model.crossbar_log[p].delete();
+    model.log_crossbar[p] = 1;
+    model.xbar_hold[p]    = 0;
+    wait_quiet(4000, "grant order");
+    model.log_crossbar[p] = 0;
+    model.snoop_delay[q]  = 16;
+    foreach (model.crossbar_log[p][k]) begin
+      if (model.crossbar_log[p][k][80:72] == SHARED_DEV) begin
+        shared.push_back(model.crossbar_log[p][k]);
+      end
+    end
+    if (shared.size() != READ_LIMIT + 2) begin
+      fail($sformatf("grant order: port %0d sent %0d shared headers after the hold, expected %0d", p, shared.size(),
+                     READ_LIMIT + 2));
+    end else begin
+      foreach (shared[k]) begin
+        if ((shared[k][55:52] == 4'(OP_WRITEBACK)) != (k < 2)) begin
+          fail($sformatf("grant order: port %0d shared header %0d after the hold is %h, the writebacks were granted first",
+                         p, k, shared[k]));
+        end
+      end
+    end
+    drop_all();
+  endtask
+
+  // BISnp through the skid register of a sender. Host t holds six lines in
+  // each of two lanes, half of them exclusive, and host u reads them, so
+  // that tracker entries 0 to 5 of both lanes snoop host t with both types.
+  // Host t takes a BISnp in about one cycle of ten, which keeps its
+  // partition's relay full and moves the snoops through the skid register.
+  // A snoop that names another entry is dropped and its read never ends.
+  task automatic snoop_skid(input int t);
+    int          u;
+    int          lines [12];
+    logic [63:0] dropped;
+
+    u = (t + 1) % PORTS;
+    u_ring.read_value(-1, TOP_DROPPED, dropped);
+    for (int k = 0; k < 12; k++) begin
+      lines[k] = model.line_at(k < 6 ? t : 3 - t, 120 + k % 6, 4 + t);
+      model.host_request(t, k % 2 == 0 ? OP_RD_OWN : OP_RD_SHARED, lines[k]);
+    end
+    wait_quiet(4000, "skid lines");
+    model.bisnp_percent[t] = 10;
+    for (int k = 0; k < 12; k++) begin
+      model.host_request(u, k % 2 == 0 ? OP_RD_SHARED : OP_RD_OWN, lines[k]);
+    end
+    wait_quiet(4000, "snoops through the skid register");
+    model.bisnp_percent[t] = 100;
+    check_top_counter(TOP_DROPPED, int'(dropped[31:0]), "dropped BIRsp");
+    drop_all();
+  endtask
+
   task automatic run_backpressure();
     int lines [4];
 
@@ -2054,6 +2161,11 @@ module atu_slice_tb;
       wait_quiet(4000, "held snoops");
       drop_all();
     end
+
+    for (int p = 0; p < PORTS; p++) begin
+      grant_order(p);
+      snoop_skid(p);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2066,6 +2178,77 @@ module atu_slice_tb;
     if (value[31:0] != 32'(expected)) begin
       fail($sformatf("%s counter %0d, expected %0d", what, value[31:0], expected));
     end
+  endtask
+
+  // A single-bit error at every codeword bit of every way of every lane.
+  // Hosts 0 and 1 share a full set of four lines in each lane. A read of
+  // host 2, with injection armed, writes the error into its line's way, and
+  // host 2's evict finds and corrects it before it writes the way again. A
+  // correction that kept a wrong bit would move the line out of the set or
+  // change its holders, which the victim snoops and the exclusive reads at
+  // the end expose.
+  task automatic correct_every_bit(inout int corrected);
+    int lines [4][4];
+    int read_min;
+    int read_max;
+    int evict;
+
+    for (int h = 0; h < 2; h++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 4; k++) begin
+          lines[lane][k] = model.line_at(lane, 70, k);
+          model.host_request(h, OP_RD_SHARED, lines[lane][k]);
+        end
+      end
+      wait_quiet(4000, "shared sets");
+    end
+
+    // The arming writes set the pace, so the ring runs faster still
+    if (!$test$plusargs("ring_at_speed")) begin
+      ring_half = FAST_HALF / 4.0;
+    end
+    read_min             = model.read_delay_min;
+    read_max             = model.read_delay_max;
+    evict                = model.evict_delay;
+    model.read_delay_min = 1;
+    model.read_delay_max = 1;
+    model.evict_delay    = 1;
+    model.snoop_log.delete();
+    for (int b = 0; b < 64; b++) begin
+      u_ring.write_expect(-1, TOP_MASK, 64'd1 << b);
+      for (int k = 0; k < 4; k++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          host_wait(2, lines[lane][k], 400);
+          u_ring.write_expect(-1, TOP_INJECT, 64'({2'(lane), 1'b1}));
+          model.host_request(2, OP_RD_SHARED, lines[lane][k]);
+          host_wait(2, lines[lane][k], 400);
+          model.host_request(2, OP_EVICT, lines[lane][k]);
+        end
+      end
+    end
+    wait_quiet(4000, "errors at every bit");
+    ring_fast();
+    model.read_delay_min = read_min;
+    model.read_delay_max = read_max;
+    model.evict_delay    = evict;
+    u_ring.write_expect(-1, TOP_MASK, 64'h0);
+    corrected += 64 * 16;
+    check_top_counter(TOP_CORRECTED, corrected, "corrected filter entry");
+    if (model.snoop_log.size() != 0) begin
+      fail($sformatf("%0d BISnp while single-bit errors were corrected in full sets", model.snoop_log.size()));
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 4; k++) begin
+        model.snoop_log.delete();
+        host_do(3, OP_RD_OWN, lines[lane][k]);
+        if (model.snoop_log.size() != 2) begin
+          fail($sformatf("line %0d of the set in lane %0d kept %0d of its 2 holders after the corrections", k, lane,
+                         model.snoop_log.size()));
+        end
+      end
+    end
+    drop_all();
   endtask
 
   task automatic run_filter_ecc();
@@ -2141,6 +2324,7 @@ module atu_slice_tb;
       drop_line(index);
     end
     check_top_counter(TOP_CORRECTED, corrected, "corrected filter entry");
+    correct_every_bit(corrected);
 
     // Recovery by core reset. DR-7: the sweep rewrites every row, and a
     // shared request is offered from the first cycle after the reset and
