@@ -327,6 +327,25 @@ signoff:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Equivalent mutants
+# ----------------------------------------------------------------------------
+
+# Each sign-off mutant that no test can catch has a proof that it changes no
+# output, in tests/equivalent/NAME. PROOFS narrows the list.
+PROOFS ?= $(notdir $(wildcard tests/equivalent/*))
+
+.PHONY: proofs
+proofs:
+	@mkdir -p build/proofs; failed=0; \
+	for proof in $(PROOFS); do \
+	  if $(PIN) timeout 1800 sby -f -d build/proofs/$$proof tests/equivalent/$$proof/proof.sby > build/proofs/$$proof.log 2>&1; then \
+	    echo "proofs: PASS $$proof"; \
+	  else \
+	    failed=1; echo "proofs: FAIL $$proof, see build/proofs/$$proof.log"; grep -E 'Assert failed|DONE' build/proofs/$$proof.log | head -3; \
+	  fi; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

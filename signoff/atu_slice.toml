@@ -168,3 +168,11 @@ build   = "python3 tests/faults/move_partition.py"
 command = "python3 checks/floorplan.py --level atu_slice build/atu_slice/7_final.def"
 says    = "FAIL channel widths"
 needs   = ["build/atu_slice/7_final.def"]
+
+# The proof that mutant 91 changes no output must fail once the mutated
+# arbiter loses a request.
+[[fault]]
+name    = "visible_mutant_91"
+build   = "python3 tests/faults/break_mutant_proof.py"
+command = 'make proofs PROOFS=survivor_91 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "proofs: FAIL survivor_91"
