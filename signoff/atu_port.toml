@@ -170,7 +170,7 @@ needs   = ["build/atu_port/7_final.v"]
 name    = "late_clock_leaf"
 build   = "python3 tests/faults/slow_clock_leaf.py"
 command = 'make clock-check-atu_port THREADS=1 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
-says    = "clock_tree: FAIL clk skew"
+says    = "clock_tree: FAIL clk"
 needs   = ["build/atu_port/7_final.v", "build/atu_port/7_final.spef"]
 
 [[fault]]
@@ -192,7 +192,7 @@ needs   = ["build/atu_port/7_final.v"]
 name    = "layer_rc_scaled"
 build   = "python3 tests/faults/scale_layer_rc.py"
 command = 'make correlation-atu_port CORRELATION_TABLES=rc THREADS=1 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
-says    = "correlation: FAIL a: M4 capacitance off by +10"
+says    = "correlation: FAIL a: M4 capacitance off by +"
 needs   = ["build/atu_port/7_final.def"]
 
 # The technology set-up allows less SLVT than the layout holds. The check

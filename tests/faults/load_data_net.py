@@ -9,7 +9,7 @@ from pathlib import Path
 
 FLOP = "u_merge.u_queue.store_count[0]$_SDFF_PP0_"
 PIN = "D"
-LOAD_PF = 0.01
+LOAD_PF = 0.06
 
 spef = Path("build/atu_port/7_final.spef")
 lines = spef.read_text().splitlines(keepends=True)

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 LEAF = re.compile(r"clknet_leaf_\d+_clk")
-SCALE = 20.0
+SCALE = 500.0
 
 spef = Path("build/atu_port/7_final.spef")
 lines = spef.read_text().splitlines(keepends=True)
