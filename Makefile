@@ -301,13 +301,19 @@ SIGNOFF_QUICK = slack,electrical,clocks
 # the recorded figures; the file is then committed.
 SIGNOFF_FLAGS ?=
 
+# The sign-off runs take their own threads and cores, so that the layouts,
+# which repeat exactly only at a fixed THREADS, keep it.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CPUS ?= $(CPUS)
+SIGNOFF_PIN   = taskset -c $(SIGNOFF_CPUS)
+
 signoff-quick:
 	$(MAKE) LEVEL=$(LEVEL) gds
-	$(PIN) signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_QUICK) --out $(SIGNOFF_OUT)_quick -j $(THREADS)
+	$(SIGNOFF_PIN) signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_QUICK) --out $(SIGNOFF_OUT)_quick -j $(SIGNOFF_JOBS)
 
 signoff-full:
 	$(MAKE) LEVEL=$(LEVEL) gds
-	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)_full -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Every step runs; the target fails at the end if any step failed.
 SIGNOFF_STEPS := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
