@@ -35,6 +35,11 @@ T5     atu_slice  GDS              +62.6     0       +10.3   0         0      79
 P9     atu_port   GDS, sign-off    +48.3     0       +12.8   0         0      5,764    54.6    top_signoff.rst
 T6     atu_slice  GDS, sign-off    +43.7     0       +8.8    0         0      9,024    51.6    top_signoff.rst
 T7     atu_slice  sign-off         +43.7     0       +8.8    0         0      9,024    51.6    top_signoff.rst
+P10    atu_port   GDS, sign-off    +57.6     0       +12.5   0         0      5,727    54.3    closure.rst
+T8     atu_slice  GDS, checks      +57.2     0       +9.9    0         0      --       --      closure.rst
+P11    atu_port   sign-off         +57.6     0       +12.5   0         0      5,727    54.3    closure.rst
+P12    atu_port   GDS, sign-off    +57.6     0       +12.5   0         0      5,727    54.3    closure.rst
+T9     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    closure.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -47,9 +52,22 @@ and corner, and 29 pins of the scan-enable tree break the slew limit.
 T3 is the first whole sign-off run of the top, on the layouts of commit
 ``8d0a3f7``. T4 to T6 and P7 to P9 follow its fixes: the top's port buffers
 in a north band, the larger shared buffer and its outline, the top's power
-grid and writebacks first on ``sf_req``. P9 and T6 are the current layouts
-(commit ``20306f8`` and later). T7 is the top's second whole run on T6's
+grid and writebacks first on ``sf_req``. P9 and T6 were the layouts of
+commit ``20306f8`` and later. T7 is the top's second whole run on T6's
 layouts, with the testbench of commit ``9f8672d``; it and P9 gave SIGNOFF
-PASS and are recorded in ``signoff.csv``. Area columns mix two figures, as before: the flow's design
-area (T5, P8) and the sign-off command's cell area (T3, P9, T6).
+PASS and are recorded in ``signoff.csv``.
+
+P10 to P12 are the layouts with buffer trees from synthesis and wire values
+calibrated on the frozen outlines. P10 is the partition's whole run at
+commit ``31cdb13``, not recorded. T8 is the top of commit ``66f0b72``, judged
+by every layout, timing and deck check in runs of selected groups; its M7
+capacitance read -5.2% against the estimate, and the top's values were taken
+again as the mean of two layouts. P11 and T9 are the recorded whole runs of
+commit ``f01f504`` on the same partition layout as P10, and both gave SIGNOFF
+PASS with the lock check applied (``closure.rst``). P12 is the partition's
+whole run on that commit rebuilt from an empty build folder, whose report the
+top's check of the levels reads; its layout and recorded figures equal P11's.
+
+Area columns mix two figures, as before: the flow's design area (T5, P8) and
+the sign-off command's cell area (T3, P9, T6 and later sign-off runs).
 
