@@ -153,7 +153,8 @@ until its run passes, and the status column records the result.
        action in F2, lanes per half without a half select, LVT and SLVT
        allowed in F1 (specification, section 3.2).
      - Placed timing at SS, worst F1 paths in the run record (``runs/``)
-     - passed: +65 ps at SS, routed top
+     - passed: top setup +56.7 ps at SS in the recorded run T9;
+       worst paths in ``runs/closure.rst``, section 7
    * - DR-12 Clock budget
      - 360 + 200 ps derated by 5% is 588 ps, 7 ps under the cap, and a 228 ps
        partition tree breaks it. A trunk along the band leaves about 480 ps
@@ -164,7 +165,8 @@ until its run passes, and the status column records the result.
        central root with matched branches, skew budgeted with 10% of the
        unshared latency (specification, section 7).
      - Flat insertion and skew check on the routed design
-     - passed: 455 ps, 50 ps skew (see README)
+     - passed: 459.2 ps insertion and 48.1 ps skew, flat, on the
+       layouts of run T9 (own check)
    * - DR-13 Die utilization
      - Four 105 x 115 um partitions and the 16 filter SRAMs take 49.9% of a
        460 x 230 um die. The cells of the top bring it to 52.8 to 53.7% before
@@ -174,7 +176,8 @@ until its run passes, and the status column records the result.
        room in the row (specification, section 6.2).
      - Utilization check (``checks/floorplan.py``) on the first placed design
        of each level
-     - passed: 54.3% partition, 51% top placed
+     - passed: 54.3% partition (run P11) and 51.4% top (run T9),
+       routed
    * - R2-1 Snoop address
      - The filter names a line by device and device line address. A BISnp
        with that address reaches a host whose cache is indexed by host

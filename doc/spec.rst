@@ -22,15 +22,16 @@ built in ASAP7 and runs at 1.0 GHz.
 The slice has two levels. The top level, ``atu_slice``, contains four copies of
 the hardened port partition ``atu_port``, the snoop filter and a register ring
 node. The copies ``u_port0`` to ``u_port3`` are numbered from west to east, and
-copy p serves host p. The levels are listed below with their estimated size.
+copy p serves host p. The levels are listed below with their estimated size
+and the logic cells of their synthesized netlists (section 1.3).
 
-=========================  ============  ================  ===============================
-Level                      Module        Cells (estimate)  SRAMs
-=========================  ============  ================  ===============================
-Port partition, 4 copies   atu_port      25,000 each       4 x fakeram_256x64 (1RW) each
-Top, own logic             atu_slice     16,000            16 x fakeregfile_128x64 (1R1W)
-Slice                                    116,000           32
-=========================  ============  ================  ===============================
+=========================  ============  ==========  ==========  ===============================
+Level                      Module        Estimate    Measured    SRAMs
+=========================  ============  ==========  ==========  ===============================
+Port partition, 4 copies   atu_port      25,000      26,234      4 x fakeram_256x64 (1RW) each
+Top, own logic             atu_slice     16,000      43,651      16 x fakeregfile_128x64 (1R1W)
+Slice                                    116,000     148,587     32
+=========================  ============  ==========  ==========  ===============================
 
 A partition accepts one request header per cycle from its host. A header to a
 private segment is decoded against the HDM decoders, looked up in the segment
@@ -67,6 +68,35 @@ nearest 25,000 cells per partition. A value of 8 is expected and any value from
 instantiates the partition without overriding it. Throughput does not depend on
 it. The top is expected to exceed 16,000 cells, because each filter lane has
 a copy of the F1 logic (section 3.2), and the first synthesis gives its figure.
+
+The measured counts are the sign-off command's logic cells in the recorded
+whole runs P11 and T9. The top's own logic is 43,651 cells, 2.7 times the
+estimate, and neither is padded nor cut to meet it. The four filter lanes of
+DR-1 hold most of it. The table below gives the count by module, from a
+synthesis that keeps every module (``make sizes``), whose total lies 2.6% above
+the flat count because logic is not merged across module borders. That
+synthesis groups the cells at a module's border into the module, so the SRAM
+wrappers, which hold no logic of their own, are given the cells at their
+pins.
+
+===========================================  ======  ======  =====
+Part of the top                              Copies  Cells   Share
+===========================================  ======  ======  =====
+Filter lanes: lookup, ways, SEC-DED, update  4       25,712  57.4%
+Snoop trackers, one in each lane             4       9,716   21.7%
+Logic at the filter SRAM pins                16      1,915   4.3%
+BISnp senders                                4       1,727   3.9%
+Request arbiter                              1       1,113   2.5%
+Filter registers and counters                1       954     2.1%
+Filter glue, answer, collect, init           1       2,130   4.8%
+Register ring node                           1       1,044   2.3%
+Top glue and reset synchronizers             1       484     1.1%
+Total                                                44,795  100%
+===========================================  ======  ======  =====
+
+The partitions' snoop relays and shared buffers are counted in the
+partitions. Buffers that layout adds are not logic cells, so the placed
+instances of section 6.2 are more than these counts.
 
 2 Port partition
 ================
@@ -398,6 +428,23 @@ leaves 6 um at each end of the die. The row lies 3 um below the north edge, so
 the band under it is 117 um deep. Taps and clock and repair buffers are not in
 these estimates. The outlines are set again from the first synthesis with them
 included, and the floorplan description gives the sizes then used.
+
+The final layouts of runs P11 and T9 hold the instances listed below. Placed
+instances are the sign-off command's count of the routed database, with taps,
+repair and clock buffers, and without fill.
+
+=========  ===========  ================  ======  ================
+Level      Logic cells  Placed instances  Copies  In the slice
+=========  ===========  ================  ======  ================
+atu_port   26,234       32,486            4       129,944
+atu_slice  43,651       65,778            1       65,778
+Slice      148,587      195,722                   195,722
+=========  ===========  ================  ======  ================
+
+The slice holds 195,722 placed instances and 32 SRAMs, against the 116,000
+and 32 of the requirements. The top's own logic is 2.7 times its estimate
+(section 1.3), and layout adds 47,135 instances (taps, clock, repair and
+port buffers) to the logic cells of the slice.
 
 6.3 Placement
 -------------

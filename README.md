@@ -11,79 +11,115 @@ lanes on sixteen `fakeregfile_128x64`) in the south band.
 
 ![Routed top level](doc/figures/atu_slice_final.png)
 
-The routed top (559.1 x 279.5 um): the four partitions along the north edge
-with the host port buffers in the band above them, the crossbar buses running
-south, the filter and its SRAMs in the south band.
+The routed top (559.1 x 279.5 um) of commit `f01f504`: the four partitions
+along the north edge with the host port buffers in the band above them, the
+crossbar buses running south, the filter and its SRAMs in the south band.
 
 ## Status
 
-Both levels are **signed off**. The partition's whole sign-off run on the
-layout of commit `20306f8` and the top's on the layouts of commit `539c070`
-with the testbench of commit `9f8672d` gave SIGNOFF PASS, and both runs'
-figures are recorded in `runs/signoff.csv`. The top's first whole run on those
-layouts had failed only the mutant check (25 of 30), which the testbench of
-`9f8672d` answers (26 of 30). The RTL changed after the freeze for the
-throughput goal and a review finding
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The figures below come from
-those whole runs and from the project's own checks on the same layouts
-([runs/top_signoff.rst](runs/top_signoff.rst)).
+Release 1.0 is **not declared**: its release run, a clean checkout running
+`make signoff SIGNOFF_FLAGS=--release`, has not been made. The release notes
+and the hand-off record are [runs/release.rst](runs/release.rst).
 
-| Target | Limit | atu_port | atu_slice |
+Both levels are **signed off** on commit `f01f504`. The whole sign-off runs of
+that commit, made in the project checkout with the locked limits and the lock
+check applied, gave SIGNOFF PASS: run P11 of the partition (29 checks passed,
+recorded) and run T9 of the top (30 checks passed, recorded), on the
+partition layout of P11, which a second whole run, P12, rebuilt and passed
+again for the top's check of the levels. Both outlines meet the die-area
+goals of the locked limits. Their figures stand in `runs/signoff.csv`, and
+the record of the closure is [runs/closure.rst](runs/closure.rst). The figures
+below come from those runs and from the project's own checks on the same
+layouts.
+
+| Target | Limit | atu_port (P11) | atu_slice (T9) |
 |---|---|---|---|
-| Setup slack, SS, func | >= 0 | +48.3 ps | +43.7 ps |
-| Hold slack, FF | >= 0 | +12.8 ps | +8.8 ps |
-| Setup slack, SS, shift | >= 0 | +736 ps | +748 ps |
-| Clock insertion, flat, SS | <= 595 ps | 177 ps (partition alone) | 470 ps (own check) |
-| Clock skew, flat | <= 100 ps | 19 ps | 53 ps (own check) |
-| Flat timing, both levels | met | | setup +45.5 ps, hold +8.8 ps (own check) |
-| Utilization | 54% / 52% | 54.6% | 51.4% (own check) |
-| Logic cells | planned 25,000 / 16,000 | 26,190 | 43,471 (synthesized; filter lanes) |
-| Power, sustained workload | | 36.0 mW | 290.6 mW |
-| Static IR drop | 1.0% / 2.0% | 0.21% | passed (under 2.0%) |
+| Setup slack, SS, func | >= 0 | +57.6 ps | +56.7 ps |
+| Hold slack, FF | >= 0 | +12.5 ps | +9.8 ps |
+| Setup slack, SS, shift | >= 0 | +691 ps | +740 ps |
+| Clock insertion, flat, SS | <= 595 ps | 180 ps (partition alone) | 459.2 ps (own check) |
+| Clock skew, flat | <= 100 ps | 23 ps | 48.1 ps (own check) |
+| Flat timing, both levels | met | | setup +46.1 ps at SS, hold +9.7 ps at FF (own check) |
+| Die area (goal) | <= 16,400 / 156,300 um2 | 16,367 um2 | 156,245 um2 |
+| Utilization | 54% / 52% | 54.3% | 51.4% |
+| SLVT share of cell instances | <= 32% | 7.0% | 4.5% |
+| Channels between partitions | <= 12 um | | 10.014 um (three channels) |
+| Routing layers, signal / top supply | | M2 to M6 / M6 | M2 to M7 / M9 |
+| Pins by side (N, S, W, E) | | 296, 312, 27, 25 | 1,184, 520, 56, 0 |
+| Logic cells | planned 25,000 / 16,000 | 26,234 | 43,651 (filter lanes, see below) |
+| Placed instances | | 32,486 | 65,778 own |
+| Power, sustained workload | | 35.9 mW | 289.9 mW |
+| Static IR drop | 1.0% / 2.0% | 0.198% | 1.88% |
 | DRC, router violations | 0 | 0, 0 | 0, 0 |
-| Translations per cycle | >= 3.96 | | 3.992 (run T7) |
-| Bench, coverage | all pass, 90% | pass, 99.7% lines, 98.6% branches | pass |
-| Mutants caught | 85% of 30, 70% of 20 | 30, 17 | 26, 19 |
+| Translations per cycle | >= 3.96 | | 3.992 |
+| Bench, coverage | all pass, 90% | pass, 99.7% lines, 99.0% branches | pass, 99.0% lines, 98.3% branches |
+| Mutants caught | 85% of 30, 70% of 20 | 30, 19 | 29, 19 |
 
-Open items:
+The slice holds 195,722 placed instances (four partitions and the
+top) and 32 SRAM macros, against the 116,000 placed instances and 32 macros of
+the requirements. The top's own logic is 2.7 times its estimate of
+16,000 cells, because each of the four filter lanes carries its own lookup,
+ways and SEC-DED logic; the specification's section 1.3 breaks the count down
+by module.
 
-- Four mutants of the top survive (26 of 30 caught, above the 85%): each is
-  listed in `runs/top_signoff.rst` with the test that it needs.
-- Stage margins: the partition's synthesis and floorplan stages read -225
-  and -229 ps against a signed-off +48 ps (margins 150 and 120 ps), because
-  they are timed before the buffering of high-fanout nets such as the ring
-  write data into the 16 decoders (fanout 119). Placement, clock tree and
-  route are within theirs.
-- Per-layer RC: the partition's estimates are within 1.6% of OpenRCX except
-  M6 capacitance (-5.7%, limit 5%). The top's were calibrated on an earlier
-  top layout, where they were 5 to 9% off in capacitance on M3 to M7, and
-  have not been measured on the final top layout.
-- The signed-off slack of both levels comes from abstract and typical-only
-  SRAM views (fakeram and fakeregfile), so it is an estimate there.
+The requirements' three flow results pass on the final layouts of both
+levels ([runs/closure.rst](runs/closure.rst), sections 2 to 4; the tables
+`runs/correlation_atu_port.txt` and `runs/correlation_atu_slice.txt` are
+generated by `checks/correlation.py`):
+
+| Flow result | Bar | atu_port | atu_slice |
+|---|---|---|---|
+| Stage WNS against signed-off WNS | within each stage's margin | pass, all five stages within | pass, all five stages within |
+| Per-layer R and C against OpenRCX | within 5% | pass, within 2.8% | pass, within 2.7% |
+| Global-route slack against extracted slack | 90% within 30 ps | pass, 100.0% of 812 endpoints | pass, 99.4% of 2,621 endpoints |
+
+Open items and known weaknesses:
+
+- Three control-logic mutants count as survivors in the sign-off command's
+  runs. Mutants 91 and 102 have proofs that they change no output
+  (`make proofs`); mutant 2 is unreachable at the specification's clocks by
+  argument only, with no test or proof (closure record, section 5).
+- The check `slow_core` kills partition mutant 100 only with the core clock
+  slower than the ring clock, a case that the handshake must serve but that the
+  specification's clocks do not use.
+- The flat timing check fails only on a negative flat slack; it prints the
+  sign-off figures beside its own but does not bound their difference.
+- The signed-off slack, power and IR drop of both levels rest on abstract and
+  typical-only SRAM views (fakeram and fakeregfile) and, at the top, on the
+  partitions' timing views, so they are estimates there.
 
 ## Building
 
-The flow needs the machine's tools: the sign-off command `signoff`, the
-synthesis, place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator and KLayout,
-the ASAP7 platform in `$FLOW_HOME`, and Debian's `rumur` for the protocol
-models. `build/` may be a link to a cache folder.
+The project needs the machine's sign-off command `signoff`, which judges every
+result; only its SIGNOFF PASS counts as signed off. The synthesis,
+place-and-route, simulation and equivalence tools and the step that each runs
+are named in [tools/README.rst](tools/README.rst). The open tools used are
+OpenROAD, OpenSTA, Yosys, SymbiYosys, Verilator and KLayout, with the ASAP7
+platform in `$FLOW_HOME` and Debian's `rumur` for the protocol models.
+`build/` may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make` | both levels through placement |
+| `make` | both levels to GDS, the partition's LEF and Liberty, the top's picture |
 | `make LEVEL=atu_port gds views` | the partition to GDS, LEF and Liberty |
 | `make LEVEL=atu_slice gds` | the top to GDS |
 | `make ci` | what CI runs (the test command) |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make proofs` | the proofs of the equivalent mutants |
+| `make sizes` | logic cells by module, from a synthesis that keeps the hierarchy |
 | `make clock-check flat-timing scan-shift four-state correlation` | the project's own checks |
 | `make LEVEL=<level> signoff-full` | the whole sign-off run of a level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff` | both levels to GDS, both whole runs and the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest |
+| `make signoff` | both levels to GDS, both whole runs, the own checks and the hand-off views |
+
+The flow repeats a layout exactly at a fixed thread count, `THREADS=4` by
+default. The sign-off runs take `SIGNOFF_JOBS` and `SIGNOFF_CPUS`, which
+leave the layouts unchanged.
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks on both levels, the partition's flow through placement
-with its checks of constraints, macros and supplies, equivalence of that
-netlist with the RTL, the early sign-off of both levels, and the floorplan
+bench, coverage and mutant checks on both levels, the partition's flow through
+placement with its checks of constraints, macros and supplies, equivalence of
+that netlist with the RTL, the early sign-off of both levels, and the floorplan
 check.
 
 ## Documents
@@ -96,5 +132,6 @@ check.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [doc/constraints.rst](doc/constraints.rst) | constraints and derived port budgets |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, grid and scan derivation |
-| [doc/integration.rst](doc/integration.rst) | integration notes |
+| [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
+| [runs/closure.rst](runs/closure.rst) | closure on one commit: flow results, mutants, own checks on bad input, worst paths |
 | [runs/runs.rst](runs/runs.rst) | table and records of the layout runs |
