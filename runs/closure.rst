@@ -143,7 +143,8 @@ No.   Level      Run           Check, and the first error on the mutant
                                errors were corrected in full sets"
 91    top        none          Proved equivalent (``make proofs``,
                                ``survivor_91``)
-2     top        none          Not caught, see below
+2     top        none          Proved equivalent under an environment
+                               assumption (``make proofs``, ``survivor_2``)
 ====  =========  ============  ==================================================
 
 The proofs compare the RTL module with its mutated copy by PDR, from reset.
@@ -160,9 +161,17 @@ Mutant 2 holds the ring access's ``abandoned`` flag at 0. It differs only if
 a ring request falls and rises again within one register access, which takes
 at most five core cycles, while a new request after a ring reset takes at
 least nine ring cycles. With the clocks of the specification this cannot
-happen, so no test catches it, and no proof was made: the argument above is
-the only evidence. The check ``slow_core`` catches mutant 100 only with the
-core clock slower than the ring, which the handshake must still serve.
+happen, so no test catches it. The proof ``survivor_2`` compares the ring
+access with its mutated copy, with the register block's answer free, under
+one assumption taken from this argument: while an access is busy, a request
+that has fallen does not rise again before the access ends. Under it the
+outputs are equal (PDR, 2 s). Without it the proof fails on ``ack`` (run with
+``NO_ENVIRONMENT`` defined), as it must. The proof therefore rests on the
+clock relation of the specification, and says nothing of a core clock much
+slower than the ring clock. The check ``slow_core`` catches mutant 100 only
+with the core clock slower than the ring, which the handshake must still
+serve; it does not reset the ring during an access, so it does not reach
+mutant 2 either.
 
 The sign-off command still counts 2, 91 and 102 as survivors, since its own
 proof does not decide them in its time. The mutant counts of the whole runs

@@ -46,8 +46,8 @@ Own checks on bad input                          each fails on its fault (``clos
 - The release run of section 1.
 - Three control mutants count as survivors in the sign-off runs: 102 in the
   partition and 91 at the top, each with a proof that it changes no output,
-  and 2 at the top, unreachable at the specification's clocks by argument
-  only (``closure.rst``, section 5).
+  and 2 at the top, with a proof under an environment assumption that holds
+  at the specification's clocks (``closure.rst``, section 5).
 - The signed-off slack, power and IR drop rest on abstract and typical-only
   SRAM views, and at the top on the partition's timing views; they are
   estimates there (integration notes, section 12).

@@ -77,8 +77,10 @@ Open items and known weaknesses:
 
 - Three control-logic mutants count as survivors in the sign-off command's
   runs. Mutants 91 and 102 have proofs that they change no output
-  (`make proofs`); mutant 2 is unreachable at the specification's clocks by
-  argument only, with no test or proof (closure record, section 5).
+  (`make proofs`); mutant 2 has a proof under an environment assumption (a
+  ring request that falls during a register access does not rise again
+  before it ends), which holds at the specification's clocks but not for a
+  core clock much slower than the ring clock (closure record, section 5).
 - The check `slow_core` kills partition mutant 100 only with the core clock
   slower than the ring clock, a case that the handshake must serve but that the
   specification's clocks do not use.
