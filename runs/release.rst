@@ -20,6 +20,21 @@ checks one after another, about four hours in all; it is the
 step that remains before 1.0 is declared. Until then no figure below is a
 release figure.
 
+Only the partition's part of it was run. In a clean clone of commit
+``9de6c40`` with an empty build folder, ``make LEVEL=atu_port gds views``
+rebuilt the partition (7.7 minutes, the same DEF and views as the sign-off
+build), and ``make LEVEL=atu_port signoff-full SIGNOFF_FLAGS=--release``
+gave SIGNOFF PASS with the release bars (1,213 s), its figures equal to the
+record of P11:
+
+.. code-block:: text
+
+   figures: bench_cycles=11306 bench_port_translations_per_cycle=0.999 synth_cells=26244 die_area_um2=16367 core_area_um2=15819 cell_area_um2=5727 wire_length_um=2.5857e+05 power_mw=35.934 period_ns=1 setup_slack_ns=0.057643 hold_slack_ns=0.012538 timed_endpoints=36060 exceptions=16 excepted_endpoints=3108 max_delays_ns=6
+   SIGNOFF PASS atu_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's run with the release bars, the own checks and ``make handoff`` of
+a release build were not run.
+
 2 What the candidate closes
 ===========================
 
@@ -38,6 +53,7 @@ Power, sustained workload                        35.9 mW partition, 289.9 mW sli
 Die area goals of the locked limits              16,367 and 156,245 um2, goals 16,400 and 156,300
 Stage margins, per-layer RC, global-route slack  pass on both levels (``closure.rst``, 2 to 4)
 Own checks on bad input                          each fails on its fault (``closure.rst``, 6)
+CI (``make ci``), clean clone, empty HOME        7 of 7 steps passed on commit ``0442bf8`` (1,578 s)
 ===============================================  ==============================================
 
 3 What stays open

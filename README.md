@@ -18,8 +18,10 @@ crossbar buses running south, the filter and its SRAMs in the south band.
 ## Status
 
 Release 1.0 is **not declared**: its release run, a clean checkout running
-`make signoff SIGNOFF_FLAGS=--release`, has not been made. The release notes
-and the hand-off record are [runs/release.rst](runs/release.rst).
+`make signoff SIGNOFF_FLAGS=--release`, has not been made. Only the
+partition's part of it ran, on commit `9de6c40` from an empty build folder,
+and gave SIGNOFF PASS with the release bars. The release notes and the
+hand-off record are [runs/release.rst](runs/release.rst).
 
 Both levels are **signed off** on commit `f01f504`. The whole sign-off runs of
 that commit, made in the project checkout with the locked limits and the lock
