@@ -35,7 +35,9 @@ Power, sustained workload  35.9 mW                 289.9 mW, partitions included
 
 Source: the whole sign-off runs P12 and T9 of commit ``f01f504`` in
 ``build/signoff_port_full`` and ``build/signoff_slice_full``
-(``report.json``; P12 repeats the recorded run P11 on the same layout), and
+(``report.json``; P12 repeats the recorded run P11 on the same layout), whose
+figures the release run R1 of release 1.0 (commit ``173a1cc``) repeated on the
+same layouts, and
 the port count of the
 final layouts (``build/atu_port/7_final.def``, ``build/atu_slice/7_final.def``).
 
@@ -68,8 +70,8 @@ File                            Levels      Content
 ``tech/margins.tcl``            both        Setup margin of each stage of the flow
 ==============================  ==========  =======================================================
 
-Source: ``build/handoff/MANIFEST``. The manifest of the build of commit
-``f01f504``, from which runs P12 and T9 signed off, is kept as
+Source: ``build/handoff/MANIFEST``. The manifest of the release build of
+release 1.0 (commit ``173a1cc``, release run R1) is kept as
 ``runs/handoff_manifest.txt``.
 
 The manifest gives the size, SHA-256 checksum and building commit of every

@@ -424,7 +424,8 @@ budget counts from, followed by the input delay of the budget.
 8 Whole runs
 ============
 
-The whole runs of this record were made at commit ``f01f504`` in the project
+The whole runs P11, P12 and T9 of this record were made at commit
+``f01f504``, and the release run R1 at commit ``173a1cc``, in the project
 checkout, with the locked limits and the lock check applied, one at a time.
 Their verdicts and main figures are listed below; the recorded figures of P11
 and T9 stand in ``runs/signoff.csv``.
@@ -435,6 +436,8 @@ Run    Level      Recorded  Checks     Duration   Setup SS  Hold FF  Power     U
 P11    atu_port   yes       29 passed  1,228 s    +57.6 ps  +12.5    35.9 mW   54.3%
 P12    atu_port   no        30 passed  1,973 s    +57.6 ps  +12.5    35.9 mW   54.3%
 T9     atu_slice  yes       30 passed  12,014 s   +56.7 ps  +9.8     289.9 mW  51.4%
+R1     atu_port   no        30 passed  1,373 s    +57.6 ps  +12.5    35.9 mW   54.3%
+R1     atu_slice  no        31 passed  10,305 s   +56.7 ps  +9.8     289.9 mW  51.4%
 =====  =========  ========  =========  =========  ========  =======  ========  =====
 
 Each ended in SIGNOFF PASS, with frozen, antenna and rebuilt not applicable
@@ -454,6 +457,12 @@ report. The runs' last lines:
    T9, build/signoff_slice_full:
    figures: bench_cycles=9787 bench_translations_per_cycle=3.992 bench_translations_per_cycle_overflow=2.698 synth_cells=43653 die_area_um2=1.5624e+05 core_area_um2=1.5444e+05 cell_area_um2=8934.6 wire_length_um=6.6995e+05 power_mw=289.88 period_ns=1 setup_slack_ns=0.056744 hold_slack_ns=0.009761 timed_endpoints=40286 exceptions=16 excepted_endpoints=3704 max_delays_ns=6
    SIGNOFF PASS atu_slice: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+R1 is the release run of commit ``173a1cc``, made with the release bars
+from a clean clone with an empty build folder; it rebuilt the layouts of
+commit ``f01f504`` (the same DEF for both levels), and its whole runs compared
+their figures with the record of P11 and T9 and passed. Its last lines are in
+``release.rst``, section 1.
 
 The mutant checks of the whole runs caught 30 of 30 and 19 of 20 control
 mutants in the partition and 29 of 30 and 19 of 20 at the top.

@@ -40,6 +40,8 @@ T8     atu_slice  GDS, checks      +57.2     0       +9.9    0         0      --
 P11    atu_port   sign-off         +57.6     0       +12.5   0         0      5,727    54.3    closure.rst
 P12    atu_port   GDS, sign-off    +57.6     0       +12.5   0         0      5,727    54.3    closure.rst
 T9     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    closure.rst
+R1     atu_port   GDS, sign-off    +57.6     0       +12.5   0         0      5,727    54.3    release.rst
+R1     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    release.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -67,6 +69,11 @@ commit ``f01f504`` on the same partition layout as P10, and both gave SIGNOFF
 PASS with the lock check applied (``closure.rst``). P12 is the partition's
 whole run on that commit rebuilt from an empty build folder, whose report the
 top's check of the levels reads; its layout and recorded figures equal P11's.
+
+R1 is the release run of release 1.0, commit ``173a1cc``: both levels rebuilt
+from a clean clone with an empty build folder, and the whole runs of both
+with the release bars (``release.rst``). Its layouts are those of P11 and T9
+(the same DEF), and its figures equal theirs.
 
 Area columns mix two figures, as before: the flow's design area (T5, P8) and
 the sign-off command's cell area (T3, P9, T6 and later sign-off runs).
