@@ -9,8 +9,8 @@ salekhard-atu release
 1 Status
 ========
 
-Release 1.0 is commit ``173a1cc``. Its release run, R1, was made from a clean
-clone of that commit with an empty build folder:
+Release 1.0 is commit ``173a1cc``, tagged ``v1.0``. Its release run, R1, was
+made from a clean clone of that commit with an empty build folder:
 
 .. code-block:: text
 
@@ -112,7 +112,7 @@ Power, sustained workload                        35.9 mW partition, 289.9 mW sli
 Die area goals of the locked limits              16,367 and 156,245 um2, goals 16,400 and 156,300
 Stage margins, per-layer RC, global-route slack  pass on both levels (tables of R1, ``closure.rst``)
 Own checks on bad input                          each fails on its fault (``closure.rst``, 6; not R1)
-CI (``make ci``), clean clone, empty HOME        7 of 7 steps passed on commit ``0442bf8`` (1,578 s)
+CI (``make ci``), clean clone, empty HOME        7 of 7 steps passed on commit ``6b9ad47`` (1,746 s)
 ===============================================  ==============================================
 
 3 What stays open

@@ -19,7 +19,7 @@ band.
 
 ## Status
 
-**Release 1.0 is commit `173a1cc`.** Both levels are **signed off** there:
+**Release 1.0 is commit `173a1cc`** (tag `v1.0`). Both levels are **signed off** there:
 its release run R1, a clean clone with an empty build folder running
 `make signoff SIGNOFF_FLAGS=--release`, rebuilt both levels to GDS, gave
 SIGNOFF PASS in the whole sign-off run of the partition (30 checks passed)
@@ -28,6 +28,8 @@ applied, passed every own check and built the hand-off views, in 13,689 s.
 Its figures equal the record in `runs/signoff.csv` (runs P11 and T9 of commit
 `f01f504`, whose layouts R1 rebuilt unchanged), and its record check passed
 on both levels. Both outlines meet the die-area goals of the locked limits.
+The later commits change only documents and run records; CI (`make ci`) passed
+7 of 7 steps on commit `6b9ad47` in a clean clone with an empty HOME.
 The release notes, with the run's report excerpts and the hand-off manifest,
 are [runs/release.rst](runs/release.rst); the record of the closure is
 [runs/closure.rst](runs/closure.rst). The figures below come from R1: the
