@@ -9,7 +9,8 @@ SHELL       := bash
 
 LEVEL   ?= atu_port
 LEVELS  := atu_port atu_slice
-BUILD   ?= build/$(LEVEL)
+ECO     ?=
+BUILD   ?= build/$(if $(ECO),$(ECO)/)$(LEVEL)
 TECH    ?= build/tech
 THREADS ?= 4
 CPUS    ?= 0-3
@@ -25,7 +26,9 @@ endif
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-DESIGN_JSON := $(if $(filter atu_slice,$(LEVEL)),design.json,designs/$(LEVEL).json)
+# A functional ECO takes its sources from the patched copy that its design
+# file names.
+DESIGN_JSON := $(if $(ECO),designs/$(LEVEL)_$(ECO).json,$(if $(filter atu_slice,$(LEVEL)),design.json,designs/$(LEVEL).json))
 RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 FUNC_SDC  := constraints/$(LEVEL).func.sdc
@@ -80,7 +83,7 @@ $(TECH_FILES) $(TECH)/tech.mk &: $(TECH)/tech.sum
 # partition's latest database.
 views_of = $1/atu_port.lef $1/atu_port_ss.lib $1/atu_port_tt.lib $1/atu_port_ff.lib \
            $1/atu_port_ss.insertion $1/atu_port_tt.insertion $1/atu_port_ff.insertion
-PORT_BUILD := build/atu_port
+PORT_BUILD := build/$(if $(ECO),$(ECO)/)atu_port
 
 ifeq ($(LEVEL),atu_slice)
 BLOCK_VIEWS := $(call views_of,$(PORT_BUILD))
@@ -126,11 +129,15 @@ $(BUILD)/$(or $3,$1).odb: $(BUILD)/$(or $3,$1).sum
 	$$(call route,flow/$1.tcl,$(BUILD)/$(or $3,$1).log)
 endef
 
+ifeq ($(ECO),)
 $(eval $(call stage_rules,2_floorplan,1_synth.v))
 $(eval $(call stage_rules,3_pdn,2_floorplan.odb))
 $(eval $(call stage_rules,4_place,3_pdn.odb))
 $(eval $(call stage_rules,5_cts,4_place.odb))
 $(eval $(call stage_rules,6_route,5_cts.odb))
+else
+include flow/eco/eco.mk
+endif
 $(eval $(call stage_rules,7_finish,6_route.odb,7_final))
 
 # ----------------------------------------------------------------------------
@@ -147,11 +154,14 @@ $(BLOCK_GDS): FORCE
 	$(MAKE) LEVEL=atu_port gds
 endif
 
+# The top of an ECO has its own merge (flow/eco/eco.mk).
+ifneq ($(if $(ECO),$(LEVEL)),atu_slice)
 $(BUILD)/7_final.gds.sum: FORCE $(BUILD)/7_final.odb $(BLOCK_GDS)
 	$(call stamp,$@,flow/gds.py flow/settings/$(LEVEL).tcl $(BUILD)/7_final.def $(TECH_FILES) $(BLOCK_GDS),$(LEVEL))
 
 $(BUILD)/7_final.gds: $(BUILD)/7_final.gds.sum
 	$(RUN_ENV) $(PYTHON) flow/gds.py > $(BUILD)/7_final.gds.log 2>&1 || { tail -20 $(BUILD)/7_final.gds.log; exit 1; }
+endif
 
 $(BUILD)/7_final.png: $(BUILD)/7_final.odb flow/picture.tcl
 	$(RUN_ENV) STAGE=7_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
