@@ -73,6 +73,18 @@ $(BUILD)/1_synth.equiv/place.pass: $(BUILD)/1_synth.equiv/4_place.v $(BUILD)/1_s
 	$(call equivalence,place,$(BUILD)/1_synth.equiv/4_place.v,$(BUILD)/1_synth_stages)
 	touch $@
 
+# The final netlist of a layout, as an ECO leaves it, against its RTL
+$(BUILD)/1_synth.equiv/7_final.v: $(BUILD)/7_final.odb
+	mkdir -p $(dir $@)
+	$(call route,tools/place_netlist.tcl,$(BUILD)/1_synth.equiv/7_final.log,DB=$(BUILD)/7_final.odb NETLIST=$@)
+
+$(BUILD)/1_synth.equiv/final.pass: $(BUILD)/1_synth.equiv/7_final.v $(BUILD)/1_synth.sum
+	$(call equivalence,final,$(BUILD)/1_synth.equiv/7_final.v,$(BUILD)/1_synth_stages)
+	touch $@
+
+.PHONY: equiv-final
+equiv-final: $(BUILD)/1_synth.equiv/final.pass
+
 # ----------------------------------------------------------------------------
 # Simulator
 # ----------------------------------------------------------------------------
