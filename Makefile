@@ -234,7 +234,7 @@ place-check: $(BUILD)/4_place.odb
 	$(call route,.ci/place_checks.tcl,$(BUILD)/4_place.checks.log)
 	tail -1 $(BUILD)/4_place.checks.log
 
-check-floorplan: $(BUILD)/4_place.odb
+check-floorplan: $(BUILD)/$(if $(ECO),7_final,4_place).odb
 	$(RUN_ENV) python3 checks/floorplan.py
 
 # ----------------------------------------------------------------------------
@@ -253,6 +253,14 @@ bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	taskset -c $(BENCH_CPUS) signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/ci/bench/$* -j $(BENCH_JOBS)
+
+# The ECO's benches on its patched sources; its mutants and coverage are
+# judged by the whole runs.
+ECO_BENCH_CHECKS ?= lock,design,bench
+
+$(addprefix bench-eco1-,$(LEVELS)): bench-eco1-%:
+	$(MAKE) ECO=eco1 eco-src
+	taskset -c $(BENCH_CPUS) signoff run signoff/$*_eco1.toml --only $(ECO_BENCH_CHECKS) --out build/ci/bench/$*_eco1 -j $(BENCH_JOBS)
 
 # The partition is judged on its placed layout, the top on its netlist with
 # the partition's views from that layout, so that paths through it count.
@@ -277,7 +285,7 @@ endif
 
 # What CI runs, one step after another; a step that fails does not stop the
 # others, and the last line counts them.
-CI_STEPS := bench-atu_port bench-atu_slice \
+CI_STEPS := bench-atu_port bench-atu_slice bench-eco1-atu_port bench-eco1-atu_slice \
             LEVEL=atu_port,place-check LEVEL=atu_port,equiv-place \
             early-atu_port early-atu_slice LEVEL=atu_port,check-floorplan
 
@@ -304,7 +312,8 @@ ci:
 # The timing groups alone serve between layouts. The whole run of the top is
 # heavy (about 36 GB), so it runs alone, after the partition's own, which
 # its check of the levels reads.
-SIGNOFF_OUT   = build/signoff_$(subst atu_,,$(LEVEL))
+SIGNOFF_NAME  = $(LEVEL)$(if $(ECO),_$(ECO))
+SIGNOFF_OUT   = build/signoff_$(subst atu_,,$(SIGNOFF_NAME))
 SIGNOFF_QUICK = slack,electrical,clocks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -319,28 +328,46 @@ SIGNOFF_PIN   = taskset -c $(SIGNOFF_CPUS)
 
 signoff-quick:
 	$(MAKE) LEVEL=$(LEVEL) gds
-	$(SIGNOFF_PIN) signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_QUICK) --out $(SIGNOFF_OUT)_quick -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_PIN) signoff run signoff/$(SIGNOFF_NAME).toml --only $(SIGNOFF_QUICK) --out $(SIGNOFF_OUT)_quick -j $(SIGNOFF_JOBS)
 
 signoff-full:
 	$(MAKE) LEVEL=$(LEVEL) gds
-	$(SIGNOFF_PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_PIN) signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT)_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Every step runs; the target fails at the end if any step failed.
-SIGNOFF_STEPS := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
-                 clock-check flat-timing scan-shift four-state correlation \
-                 LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan handoff
+# make signoff builds release 1.1: the released layouts, ECO 1 on them, the
+# whole runs of both ECO configurations, the own checks on the ECO layouts
+# and the hand-off views. make signoff-1.0 signs off release 1.0 alone.
+SIGNOFF_STEPS_1.0 := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
+                     clock-check flat-timing scan-shift four-state correlation \
+                     LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan handoff
 
-signoff:
+SIGNOFF_STEPS_1.1 := LEVEL=atu_port,views LEVEL=atu_slice,gds \
+                     ECO=eco1,LEVEL=atu_port,views ECO=eco1,LEVEL=atu_slice,gds \
+                     ECO=eco1,LEVEL=atu_port,signoff-full ECO=eco1,LEVEL=atu_slice,signoff-full \
+                     ECO=eco1,clock-check ECO=eco1,flat-timing ECO=eco1,scan-shift ECO=eco1,four-state \
+                     ECO=eco1,LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan ECO=eco1,handoff
+
+define signoff_steps
 	@mkdir -p build/signoff_steps; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $1; do \
 	  words=$${step//,/ }; log=build/signoff_steps/$${step//[=,]/_}.log; \
+	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$words > $$log 2>&1; then \
-	    echo "PASS  $$step"; \
+	    echo "PASS  $$step ($$((SECONDS - start)) s)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step, last lines of $$log:"; tail -8 $$log | sed 's/^/      /'; \
+	    failed=$$((failed + 1)); echo "FAIL  $$step ($$((SECONDS - start)) s), last lines of $$log:"; tail -8 $$log | sed 's/^/      /'; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff-1.0
+signoff:
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.1))
+
+signoff-1.0:
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.0))
 
 # ----------------------------------------------------------------------------
 # Equivalent mutants
@@ -369,7 +396,7 @@ proofs:
 
 # The final layouts, the partition's views and the correlation tables are
 # only read here. A missing one stops the target, and none is built again.
-HANDOFF    := build/handoff
+HANDOFF    := build/handoff$(if $(ECO),_$(ECO))
 PORT_VIEWS := atu_port.lef atu_port_ss.lib atu_port_tt.lib atu_port_ff.lib
 
 # $(call handoff_copy,TARGET,SOURCE[,MAKER]) copies SOURCE when the content
@@ -381,7 +408,14 @@ $1: FORCE
 	@cmp -s $2 $$@ || { cp $2 $$@; echo "handoff: $$@ from $2"; }
 endef
 
-handoff_inputs = flow/handoff.tcl flow/settings/$1.tcl build/$1/7_final.odb $(TECH)/tech.tcl \
+# An ECO hands off the patched partition and the released top, with the
+# top's GDS merged with the patched partition. Its layouts keep the flow
+# tables of the release, which runs/ holds.
+handoff_build = $(if $(and $(ECO),$(filter atu_port,$1)),$(PORT_BUILD),build/$1)
+handoff_gds   = $(if $(ECO),build/$(ECO)/$1,build/$1)/7_final.gds
+handoff_table = $(if $(ECO),runs/correlation_$1.txt,build/checks/$1/correlation.txt)
+
+handoff_inputs = flow/handoff.tcl flow/settings/$1.tcl $(call handoff_build,$1)/7_final.odb $(TECH)/tech.tcl \
                  $(if $(filter atu_slice,$1),$(PORT_BUILD)/atu_port.lef)
 
 handoff_files = $(addprefix $(HANDOFF)/$1/,$1.v $1.pg.v $1_ss.spef $1_ff.spef $1.gds $1.func.sdc $1.shift.sdc \
@@ -396,12 +430,12 @@ $(HANDOFF)/logs/$1.sum: FORCE
 
 $(addprefix $(HANDOFF)/$1/,$1.v $1.pg.v $1_ss.spef $1_ff.spef) &: $(HANDOFF)/logs/$1.sum
 	@mkdir -p $(HANDOFF)/$1
-	$$(call route,flow/handoff.tcl,$(HANDOFF)/logs/$1.log,LEVEL=$1 BUILD=build/$1 HANDOFF=$(HANDOFF)/$1)
+	$$(call route,flow/handoff.tcl,$(HANDOFF)/logs/$1.log,LEVEL=$1 BUILD=$(call handoff_build,$1) HANDOFF=$(HANDOFF)/$1)
 
-$(call handoff_copy,$(HANDOFF)/$1/$1.gds,build/$1/7_final.gds,LEVEL=$1 gds)
+$(call handoff_copy,$(HANDOFF)/$1/$1.gds,$(call handoff_gds,$1),LEVEL=$1 gds)
 $(call handoff_copy,$(HANDOFF)/$1/$1.func.sdc,constraints/$1.func.sdc)
 $(call handoff_copy,$(HANDOFF)/$1/$1.shift.sdc,constraints/$1.shift.sdc)
-$(call handoff_copy,$(HANDOFF)/$1/correlation.txt,build/checks/$1/correlation.txt,correlation-$1)
+$(call handoff_copy,$(HANDOFF)/$1/correlation.txt,$(call handoff_table,$1),correlation-$1)
 $(call handoff_copy,$(HANDOFF)/$1/tech/tech.tcl,$(TECH)/tech.tcl,tech)
 $(call handoff_copy,$(HANDOFF)/$1/tech/margins.tcl,$(TECH)/margins.tcl,tech)
 $(call handoff_copy,$(HANDOFF)/$1/tech/rc_$1.tcl,$(TECH)/rc_$1.tcl,tech)
@@ -436,21 +470,24 @@ scan-shift:  $(addprefix scan-shift-,$(LEVELS))
 four-state:  $(addprefix four-state-,$(LEVELS))
 correlation: $(addprefix correlation-,$(LEVELS))
 
-CHECKS      := build/checks
+# An ECO's checks read the patched partition and the released top.
+CHECKS      := build/checks$(if $(ECO),/$(ECO))
+TOP_BUILD   := build/atu_slice
+CHECK_ENV   := PORT_BUILD=$(PORT_BUILD) TOP_BUILD=$(TOP_BUILD)
 SCENES      := func,ss func,ff shift,ss shift,ff
 STA         := TECH=$(TECH) $(PIN) timeout 3600 sta -no_splash -threads $(THREADS) -exit
 CELL_MODELS := $(foreach flavour,R L SL,$(CHECKS)/cells/asap7_$(flavour).v)
 
 # The sign-off runs whose figures the checks compare against
-SIGNOFF_REPORT_atu_port  ?= build/signoff_port_full/report.json
-SIGNOFF_REPORT_atu_slice ?= build/signoff_slice_full/report.json
+SIGNOFF_REPORT_atu_port  ?= build/signoff_port$(if $(ECO),_$(ECO))_full/report.json
+SIGNOFF_REPORT_atu_slice ?= build/signoff_slice$(if $(ECO),_$(ECO))_full/report.json
 
 # Flat insertion delay, skew and clock slew, one timer session a scene
 $(addprefix clock-check-,$(LEVELS)): clock-check-%: $(TECH_FILES)
 	@mkdir -p $(CHECKS)/$*
 	@status=0; for scene in $(SCENES); do \
 	  mode=$${scene%,*}; corner=$${scene#*,}; log=$(CHECKS)/$*/clock_tree_$${mode}_$${corner}.log; \
-	  LEVEL=$* MODE=$$mode CORNER=$$corner $(STA) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  LEVEL=$* MODE=$$mode CORNER=$$corner $(CHECK_ENV) $(STA) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(clock_tree:|  )' $$log || tail -5 $$log; \
 	done; exit $$status
 
@@ -460,7 +497,7 @@ FLAT_RESULTS := $(foreach level,$(LEVELS),$(foreach scene,func_ss func_ff shift_
 $(FLAT_RESULTS): FORCE $(TECH_FILES)
 	@mkdir -p $(@D)
 	@scene=$(basename $(@F)); scene=$${scene#flat_}; \
-	LEVEL=$(notdir $(@D)) MODE=$${scene%_*} CORNER=$${scene#*_} RESULT=$@ $(STA) checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
+	LEVEL=$(notdir $(@D)) MODE=$${scene%_*} CORNER=$${scene#*_} RESULT=$@ $(CHECK_ENV) $(STA) checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
 	  || { grep '^flat_timing:' $(@:.txt=.log) || tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 	@grep '^flat_timing: [a-z]* [a-z]* setup' $(@:.txt=.log)
 
@@ -478,7 +515,8 @@ $(CHECKS)/cells/asap7_%.v: $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdce
 # Shift of a pattern through every chain of the routed netlist
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/$*
-	python3 checks/scan_chains.py --level $* --cells $(CELL_MODELS) \
+	python3 checks/scan_chains.py --level $* --cells $(CELL_MODELS) --port-build $(PORT_BUILD) --top-build $(TOP_BUILD) \
+	  --port-chains $(PORT_BUILD)/$(if $(ECO),eco,4_place).chains \
 	  --include $(CHECKS)/$*/scan_shift.svh --filelist $(CHECKS)/$*/scan_shift.f
 	$(call simulate,$(CHECKS)/$*/scan_shift.f,scan_shift_tb,$(CHECKS)/$*/scan_shift.log)
 	@grep '^scan_shift:' $(CHECKS)/$*/scan_shift.log
@@ -487,7 +525,7 @@ $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS)
 # Control outputs after a minimum reset from an all-X start
 $(addprefix four-state-,$(LEVELS)): four-state-%: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/$*
-	python3 checks/four_state.py --level $* --cells $(CELL_MODELS) \
+	python3 checks/four_state.py --level $* --cells $(CELL_MODELS) --port-build $(PORT_BUILD) --top-build $(TOP_BUILD) \
 	  --include $(CHECKS)/$*/four_state.svh --filelist $(CHECKS)/$*/four_state.f
 	$(call simulate,$(CHECKS)/$*/four_state.f,four_state_tb,$(CHECKS)/$*/four_state.log)
 	@grep '^four_state:' $(CHECKS)/$*/four_state.log

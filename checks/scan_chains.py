@@ -61,13 +61,15 @@ def main():
     parser.add_argument("--level", required=True, choices=["atu_port", "atu_slice"])
     parser.add_argument("--port-build", default="build/atu_port")
     parser.add_argument("--top-build", default="build/atu_slice")
+    parser.add_argument("--port-chains", help="chain file of the partition, default its 4_place.chains")
     parser.add_argument("--cells", nargs="+", required=True, help="cell models")
     parser.add_argument("--include", required=True, help="include file written here")
     parser.add_argument("--filelist", required=True, help="file list written here")
     args = parser.parse_args()
 
     port_build = Path(args.port_build)
-    lengths = read_chains(port_build / "4_place.chains", port_build / "7_final.v")
+    port_chains = Path(args.port_chains) if args.port_chains else port_build / "4_place.chains"
+    lengths = read_chains(port_chains, port_build / "7_final.v")
     netlists = [port_build / "7_final.v"]
 
     # At the top, chain c runs through partitions 0 to 3 and then the top's

@@ -517,7 +517,8 @@ Address              Register
 0x0000 + 16n + 1     Decoder n staging size[23:0]
 0x0000 + 16n + 2     Decoder n staging {gran[5:3], ways[2:0]}
 0x0000 + 16n + 3     Decoder n staging table_base[9:0]
-0x0000 + 16n + 4     Write 1 in bit 0: commit; write 0: uncommit. Read: committed
+0x0000 + 16n + 4     Control {lock[1], commit[0]}, bits 63:2 reserved (write 0).
+                     Read: {locked[1], committed[0]}
 0x0100 + 4w + 0      Window w {valid[9], dev[8:0]}
 0x0100 + 4w + 1      Window w dev_base[39:0]
 0x0100 + 4w + 2      Window w {s[13:8], t[7:4], decoder[3:0]}
@@ -528,7 +529,30 @@ Address              Register
 0x0800 + i           Entry i: write data[63:0] as a raw codeword
 ===================  ===========================================================
 
-A commit whose staging gran is 7 is refused (status 3) and changes nothing.
+Writes to the control register of decoder n are listed below. A refused
+write answers status 3 and changes nothing.
+
+=========  ==============================================================
+Bits 1:0   Write to offset 4
+=========  ==============================================================
+01         Commit: the active copy is loaded from the staging fields and
+           committed is set. Refused if the staging gran is 7
+00         Uncommit: committed is cleared
+11         Commit and lock (release 1.1): as 01, and the decoder is locked
+           only if the commit is accepted
+10         Refused (lock without commit)
+=========  ==============================================================
+
+From release 1.1, while decoder n is locked every write to its five
+registers (offsets 0 to 4) is refused. Neither the staging fields, nor the
+active copy, nor committed change, and the lock stays. Reads are not
+affected, and the other decoders stay writable. Only a core reset clears a
+lock. A ring reset leaves it, as it leaves every core register.
+
+Release 1.0 ignored bit 1, so a driver of release 1.0 that writes 1 in bit 1
+of the control register now locks the decoder, or is refused. A lock write
+that a ring reset cuts can still complete in the core, and its retry then
+answers 3. Software reads offset 4 after a lost or refused lock write.
 A table access takes the stage-5 slot of the pipeline: stages 1 to 5 hold for
 one cycle, and a header that reaches stage 5 after a write reads the new
 entry. A commit is seen exactly by the headers that reach stage 2 after it.
@@ -561,7 +585,7 @@ a synchronizer in their own domain. Each must stay low for at least 4
 and the register handshake between them.
 
 A core reset alone clears the pipelines, shared buffers, decoders (to
-uncommitted), counters, the reverse-map windows and the filter, which then
+uncommitted and unlocked), counters, the reverse-map windows and the filter, which then
 initializes for 128 cycles. The segment SRAMs keep their contents. While the
 core domain is in reset, ``req_ready``, ``birsp_ready``, ``sf_snp_ready``
 and every core-domain valid output are low, and ring requests to it answer

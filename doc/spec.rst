@@ -136,6 +136,15 @@ specification, section 5.1). A header carries the fields of its hit decoder
 from stage 2 onward, so it is finished under one configuration even when a
 commit follows it.
 
+From release 1.1 each decoder also has a lock flop beside its committed flop,
+on the ungated core clock and cleared only by the core reset. A commit that
+writes 1 in bit 1 of the control register sets it, and while it is set every
+write to that decoder's registers is refused (interface specification,
+section 9.2). The refusal also closes the enables of the decoder's five clock
+gates, so a refused write loads no staging field and no active copy. Decoding
+does not read the lock, so the pipeline, its latency and throughput are those
+of release 1.0.
+
 The segment table has 1,024 entries of 64 bits, spread over the four SRAMs by
 the low two bits of the entry index. A lookup therefore reads one SRAM, and the
 bank mux in stage 6 selects its word. The SRAMs have a single port and their
@@ -338,7 +347,7 @@ accepts no ``sf_req`` during its initialization and no filter channel has a
 transfer outstanding after a reset.
 
 A core reset alone clears the core registers, including the nine pipeline
-stages, the shared buffers, the decoders (to uncommitted), the reverse-map
+stages, the shared buffers, the decoders (to uncommitted and unlocked), the reverse-map
 windows, the counters, the filter lanes and the trackers. The filter then
 initializes its SRAMs (section 3.5), while the segment SRAMs keep their
 contents. The filter no longer knows which hosts hold a line, so a core reset
@@ -638,3 +647,53 @@ Slack estimate      global-route endpoint slack within 30 ps of extracted
 Stage margins       on the final run, the WNS of each stage within its margin
                     of the signed-off figure
 ==================  ==========================================================
+
+12 Release 1.1
+==============
+
+12.1 ECO 1
+----------
+
+Release 1.1 adds the decoder lock of section 2.2 to the frozen design of
+release 1.0 as a functional ECO on the routed partition. The released RTL,
+testbench, test cases and scripts are not edited. The change is a set of
+patches (``eco/eco1``), which make applies to a copy of the sources. The copy
+is synthesized with the released synthesis script, and a script changes the
+routed partition database of release 1.0, which make rebuilds first.
+
+The ECO's endpoints are every register data pin and every clock-gate enable
+whose function differs between the released layout's netlist and the patched
+synthesis. Both netlists are swept together by SAT, which proves the nets that
+are equal in both. From each changed endpoint back, a released gate is kept
+where all its loads want the new function and the new netlist has a gate of
+the same function there, and only its differing inputs move. Elsewhere the
+new logic is copied from the patched synthesis down to nets proved equal, and
+the gates left without loads are removed. New cells are placed beside their
+loads with every start cell held, the 16 lock registers are clocked from the
+leaf nets of the committed registers and stitched into chain 4 ahead of them,
+and only the touched nets are routed again. The released finish stage, GDS
+merge and view scripts then run on the result.
+
+Chain 4 grows from 1,204 to 1,220 flops in each partition and from 5,974 to
+6,038 at the slice. The top's layout database is not changed. Its GDS is
+merged again with the patched partition, and its timing reads the
+partition's new views.
+
+12.2 ECO targets
+----------------
+
+Release 1.1 is signed off on the same locked limits as release 1.0, with the
+ECO's own targets below. Each level has an ECO sign-off configuration with a
+frozen table against its release 1.0 database.
+
+=========  ==================================================================
+Level      Target
+=========  ==================================================================
+Partition  ports, pins, pin order and outline unchanged, no start cell moved,
+           cells removed only the gates left dead, at most 200 cells added,
+           the clock tree changed only by the 16 new sinks, worst setup and
+           hold slack within 10 ps of release 1.0 (+57.6 and +12.5 ps)
+Top        netlist, placement, clock tree, pins and every routing layer
+           unchanged, worst setup and hold slack within 10 ps of release 1.0
+           (+56.7 and +9.8 ps)
+=========  ==================================================================

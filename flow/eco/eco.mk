@@ -63,7 +63,7 @@ $(BUILD)/eco_patch.tcl: $(BUILD)/eco_patch.sum
 # The patch on the routed database gives the ECO's routed database, which
 # the released finish stage then fills.
 ECO_LAYOUT_INPUTS := flow/eco/eco_layout.tcl flow/eco/settings.tcl flow/settings/$(LEVEL).tcl $(FLOW_HELPERS) \
-                     $(BUILD)/eco_patch.tcl $(ECO_START)/6_route.odb $(SDCS) $(TECH_FILES)
+                     $(BUILD)/eco_patch.tcl $(ECO_START)/6_route.odb $(ECO_START)/4_place.chains $(SDCS) $(TECH_FILES)
 
 $(BUILD)/6_route.sum: FORCE $(ECO_LAYOUT_INPUTS)
 	$(call stamp,$@,$(ECO_LAYOUT_INPUTS),$(ECO))

@@ -82,6 +82,7 @@ global_route -start_incremental
 
 set touched {}
 set added {}
+set partner_of {}
 
 # New cells. A new register becomes its scan twin and takes the clock leaf,
 # scan enable and chain position of its partner register.
@@ -92,11 +93,14 @@ foreach cell $eco_cells {
     regexp {^(\w+?x\d+)(_ASAP7_75t_\w+)$} $master -> base suffix
     set master [dict get $scan_map $base]$suffix
     set partner [eco_inst [string map $eco_partner $name]]
+    dict set partner_of [string map {\\ {}} [$partner getName]] [string map {\\ {}} $name]
   }
   set master_ref [$db findMaster $master]
   if {$master_ref eq "NULL"} {
     error "eco: master $master not loaded"
   }
+  # Names keep the escaped brackets that the other registers have.
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block $master_ref $name]
   lappend added $inst
   foreach {pin net_name} $pins {
@@ -120,6 +124,26 @@ foreach cell $eco_cells {
     puts "eco: $name on [[[$inst findITerm CLK] getNet] getName], in the chain ahead of [$partner getName]"
   }
 }
+
+# The chain listing of the start, with each new register ahead of its partner
+set listing {}
+foreach line [split [string trim [read [open $start/4_place.chains]]] "\n"] {
+  lassign $line chain position name
+  if {[dict exists $partner_of $name]} {
+    dict lappend listing $chain [dict get $partner_of $name]
+  }
+  dict lappend listing $chain $name
+}
+set channel [open $build/eco.chains w]
+dict for {chain names} $listing {
+  set position 0
+  foreach name $names {
+    puts $channel "$chain $position $name"
+    incr position
+  }
+  puts "eco: chain $chain, $position flops"
+}
+close $channel
 
 # Moved pins
 foreach item $eco_reconnect {
@@ -276,7 +300,7 @@ report_tns
 # Paths through the new cells
 set eco_pins {}
 foreach inst $added {
-  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
   foreach pin [get_pins -quiet $name/*] {
     if {[get_property $pin direction] eq "output"} {
       lappend eco_pins $pin
