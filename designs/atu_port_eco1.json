@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=workload",
-      "+test=slow_core"
+      "+test=slow_core",
+      "+test=lock"
     ]
   },
   "spec": "doc/spec.rst",

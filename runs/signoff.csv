@@ -14,6 +14,21 @@ atu_port,setup_slack_ns,0.057643
 atu_port,synth_cells,26244
 atu_port,timed_endpoints,36060
 atu_port,wire_length_um,258571
+atu_port_eco1,bench_cycles,11306
+atu_port_eco1,bench_port_translations_per_cycle,0.999
+atu_port_eco1,cell_area_um2,5738.15
+atu_port_eco1,core_area_um2,15819
+atu_port_eco1,die_area_um2,16367.4
+atu_port_eco1,excepted_endpoints,3172
+atu_port_eco1,exceptions,16
+atu_port_eco1,hold_slack_ns,0.012526
+atu_port_eco1,max_delays_ns,6
+atu_port_eco1,period_ns,1
+atu_port_eco1,power_mw,35.9598
+atu_port_eco1,setup_slack_ns,0.057369
+atu_port_eco1,synth_cells,26344
+atu_port_eco1,timed_endpoints,36124
+atu_port_eco1,wire_length_um,260805
 atu_slice,bench_cycles,9787
 atu_slice,bench_translations_per_cycle,3.992
 atu_slice,bench_translations_per_cycle_overflow,2.698
