@@ -15,7 +15,9 @@ boundaries and corners, the clock and power grids, and the hazards of the
 design. Its findings are DR-1 to DR-13. A second review worked through the
 interface specification and found R2-1 to R2-6. A third review worked through
 the change of the shared buffer to 15 entries with an aging limit of 32
-cycles, and the shorter snoop relay, and found R3-1 to R3-5. Each finding is listed below
+cycles, and the shorter snoop relay, and found R3-1 to R3-5. A fourth review
+worked through ECO 1, the decoder lock of release 1.1, and counted cones in
+the synthesized netlist of release 1.0. It found ECO1-1 to ECO1-4. Each finding is listed below
 with its failing case, its severity, the fix and the test or run that covers
 it.
 
@@ -284,3 +286,54 @@ until its run passes, and the status column records the result.
      - Interface specification, section 6.1, names the retry.
      - document
      - fixed
+   * - ECO1-1 Clock-gate enables
+     - The staging fields and active copies load through 80 clock gates whose
+       enables come from the access's perform term, which holds the refusal
+       but is in no register's data cone. An ECO of register cones alone
+       leaves them on the old term: decoder 3 committed and locked, a write
+       of 0x20 to its base answers 3 but loads the base, and a refused
+       recommit loads the active copy.
+     - high
+     - The ECO's endpoints are every register data pin and every clock-gate
+       enable whose function differs between the released layout's netlist
+       and the patched synthesis (99 moved pins: 80 enables, 16 committed
+       registers, two status bits and read data bit 1).
+     - equivalence of the ECO netlist with the patched synthesis (sign-off
+       ``equiv``) and with the patched RTL (``make ECO=eco1 equiv-final``);
+       partition run ``lock`` and the top's ``ring`` run write every offset
+       of a locked decoder and then check its decode against the model
+     - STATUS_ECO1_1
+   * - ECO1-2 Patch size
+     - Net names differ between the two netlists, so a copied cone runs back
+       to registers: 350 to 420 cells added against the target of 200.
+     - high
+     - The patch joins the released netlist at nets proved equal in both
+       netlists by SAT sweeping, keeps released gates whose inputs alone
+       change, and adds only the new terms.
+     - ``[frozen]`` figures ``cells_added`` and ``cells_removed`` of the
+       partition's ECO run, with a goal
+     - STATUS_ECO1_2
+   * - ECO1-3 The top changes
+     - The top's design file lists the released register RTL, so its bench
+       never exercises the lock, and its check of the levels fails against
+       the partition's ECO run. Chain 4 grows from 1,204 to 1,220 flops a
+       partition and from 5,974 to 6,038 at the slice.
+     - medium
+     - The top's ECO configuration has its own design file with the patched
+       RTL and bench, and its partition entry names the ECO views and run.
+       The new chain lengths are in the integration notes, the hand-off and
+       the scan check.
+     - the top's whole ECO run (bench, levels), and the scan shift simulation
+       through chain 4 at 6,038 flops
+     - STATUS_ECO1_3
+   * - ECO1-4 Bit 1 in release 1.0
+     - A driver of release 1.0 that commits with 0x3 or all ones now locks
+       the decoder, and one that uncommits with 0x2 is refused. A lock write
+       cut by a ring reset still completes in the core, so its retry answers
+       3.
+     - low
+     - Bits 63:2 are reserved and written 0. Software reads offset 4 after a
+       lost or refused lock write. The release notes state both cases.
+     - partition run ``lock``: a lock write cut by a ring reset, then a read
+       of offset 4 and a retry
+     - STATUS_ECO1_4

@@ -72,6 +72,14 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.sum
 	$(call route,flow/eco/eco_layout.tcl,$(BUILD)/eco_layout.log,ECO_START=$(ECO_START) ECO_PATCH=$(BUILD)/eco_patch.tcl)
 	grep '^eco: [0-9]\|^eco: global\|^eco: extracted' $(BUILD)/eco_layout.log
 
+# Picture of the partition with the new cells highlighted
+$(BUILD)/eco_cells.png: $(BUILD)/7_final.odb flow/eco/eco_picture.tcl
+	$(RUN_ENV) QT_QPA_PLATFORM=offscreen openroad -exit flow/eco/eco_picture.tcl \
+	  > $(BUILD)/eco_cells.picture.log 2>&1 || { tail -20 $(BUILD)/eco_cells.picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(BUILD)/eco_cells.png
+
 endif
 
 # ----------------------------------------------------------------------------
