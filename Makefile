@@ -375,10 +375,12 @@ signoff-1.0:
 
 # Each sign-off mutant that no test can catch has a proof that it changes no
 # output, in tests/equivalent/NAME. PROOFS narrows the list.
-PROOFS ?= $(notdir $(wildcard tests/equivalent/*))
+# Those of an ECO (ECO=eco1) read its patched sources and are named after it.
+ECO_PROOFS := $(notdir $(wildcard tests/equivalent/eco*))
+PROOFS     ?= $(if $(ECO),$(filter $(ECO)_%,$(ECO_PROOFS)),$(filter-out $(ECO_PROOFS),$(notdir $(wildcard tests/equivalent/*))))
 
 .PHONY: proofs
-proofs:
+proofs: $(if $(ECO),eco-src)
 	@mkdir -p build/proofs; failed=0; \
 	for proof in $(PROOFS); do \
 	  if $(PIN) timeout 1800 sby -f -d build/proofs/$$proof tests/equivalent/$$proof/proof.sby > build/proofs/$$proof.log 2>&1; then \

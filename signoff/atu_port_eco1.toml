@@ -191,3 +191,16 @@ max    = 0.0676
 figure = "hold_slack_ns"
 min    = 0.0025
 max    = 0.0225
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The proof that ECO mutant 103 changes no output rejects a mutant that
+# does. The Makefile pins its tools to CPUS, so the command hands it the
+# cores that sign-off itself was given.
+[[fault]]
+name    = "visible_mutant_103"
+build   = "python3 tests/faults/break_eco1_proof.py"
+command = 'make ECO=eco1 proofs PROOFS=eco1_survivor_103 CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "proofs: FAIL eco1_survivor_103"
