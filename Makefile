@@ -213,6 +213,8 @@ endif
 all:
 	$(MAKE) LEVEL=atu_port gds views
 	$(MAKE) LEVEL=atu_slice gds picture
+	$(MAKE) ECO=eco1 LEVEL=atu_port gds views eco-picture
+	$(MAKE) ECO=eco1 LEVEL=atu_slice gds
 
 tech:      $(TECH_FILES)
 synth:     $(BUILD)/1_synth.v

@@ -44,7 +44,7 @@ ECO_START_FILES := $(ECO_START)/6_route.odb $(ECO_START)/6_route.def $(ECO_START
 ifeq ($(LEVEL),atu_port)
 
 $(ECO_START_FILES) &: FORCE
-	$(MAKE) LEVEL=atu_port ECO= finish
+	$(MAKE) LEVEL=atu_port ECO= BUILD=$(ECO_START) finish
 
 # Functional patch between the start netlist and the patched synthesis
 ECO_LOGIC_INPUTS := flow/eco/eco_logic.py $(BUILD)/1_synth.v $(ECO_START)/7_final.v $(ECO_START)/6_route.def $(TECH_FILES)
@@ -94,7 +94,7 @@ ifeq ($(LEVEL),atu_slice)
 ECO_TOP_START := build/atu_slice
 
 $(ECO_TOP_START)/7_final.def: FORCE
-	$(MAKE) LEVEL=atu_slice ECO= gds
+	$(MAKE) LEVEL=atu_slice ECO= BUILD=$(ECO_TOP_START) gds
 
 ECO_GDS_INPUTS := flow/gds.py flow/settings/atu_slice.tcl $(ECO_TOP_START)/7_final.def $(TECH_FILES) \
                   $(PORT_BUILD)/7_final.gds $(PORT_BUILD)/atu_port.lef

@@ -307,6 +307,9 @@ foreach inst $added {
     }
   }
 }
+if {[llength $eco_pins] == 0} {
+  error "eco: no output pin of a new cell found for the path report"
+}
 report_checks -through $eco_pins -path_delay max -group_path_count 5 -format full > $build/eco_paths.rpt
 report_checks -through $eco_pins -path_delay min -group_path_count 5 -format full >> $build/eco_paths.rpt
 
