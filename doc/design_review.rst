@@ -302,7 +302,7 @@ until its run passes, and the status column records the result.
        ``equiv``) and with the patched RTL (``make ECO=eco1 equiv-final``);
        partition run ``lock`` and the top's ``ring`` run write every offset
        of a locked decoder and then check its decode against the model
-     - STATUS_ECO1_1
+     - passed
    * - ECO1-2 Patch size
      - Net names differ between the two netlists, so a copied cone runs back
        to registers: 350 to 420 cells added against the target of 200.
@@ -312,7 +312,7 @@ until its run passes, and the status column records the result.
        change, and adds only the new terms.
      - ``[frozen]`` figures ``cells_added`` and ``cells_removed`` of the
        partition's ECO run, with a goal
-     - STATUS_ECO1_2
+     - passed
    * - ECO1-3 The top changes
      - The top's design file lists the released register RTL, so its bench
        never exercises the lock, and its check of the levels fails against
@@ -325,7 +325,7 @@ until its run passes, and the status column records the result.
        the scan check.
      - the top's whole ECO run (bench, levels), and the scan shift simulation
        through chain 4 at 6,038 flops
-     - STATUS_ECO1_3
+     - open: scan shift passed, top run not ended
    * - ECO1-4 Bit 1 in release 1.0
      - A driver of release 1.0 that commits with 0x3 or all ones now locks
        the decoder, and one that uncommits with 0x2 is refused. A lock write
@@ -336,4 +336,4 @@ until its run passes, and the status column records the result.
        lost or refused lock write. The release notes state both cases.
      - partition run ``lock``: a lock write cut by a ring reset, then a read
        of offset 4 and a retry
-     - STATUS_ECO1_4
+     - passed

@@ -459,6 +459,14 @@ interface*, section 9). Its duties are listed below.
        random data.
    * - Stage all fields of a decoder, then commit it
      - Only the commit makes the new fields active, all in one cycle.
+   * - Write 0 in bits 63:2 of a decoder's control register, and 1 in bit 1
+       only to commit and lock (release 1.1)
+     - A write of 3 locks the decoder until the next core reset, and a write
+       of 2 is refused. Release 1.0 ignored bit 1.
+   * - Read the control register after a lock write that was lost or
+       refused
+     - A lock write cut by a ring reset can still complete in the core, and
+       its retry is then refused.
    * - Write a reverse-map window for every shared segment that a host maps,
        for each decoder, target and segment through which it reaches it
      - A snoop that matches no window is answered by the partition with state
@@ -520,17 +528,21 @@ Chain  Clock     Per partition  Top's own  Slice     Inverts
 1      clk       1,204          1,157      5,973     yes
 2      clk       1,204          1,158      5,974     no
 3      clk       1,204          1,157      5,973     yes
-4      clk       1,204          1,158      5,974     no
+4      clk       1,220          1,158      6,038     no
 5      clk       1,204          1,157      5,973     yes
 6      clk       1,204          1,158      5,974     no
 7      ring_clk  175            175        875       yes
 =====  ========  =============  =========  ========  ========
 
-Source: chain files of the layouts (``build/atu_port/4_place.chains``,
+The table gives release 1.1, in which chain 4 holds the 16 lock registers
+of each partition. In release 1.0 it held 1,204 flops per partition and
+5,974 at the slice.
+
+Source: chain files of the layouts (``build/eco1/atu_port/eco.chains``,
 ``build/atu_slice/4_place.chains``) and the project's shift simulation of
-the final netlists (``build/checks/atu_port/scan_shift.log``,
-``build/checks/atu_slice/scan_shift.log``), which returned its pattern on
-every chain.
+the final netlists (``build/checks/eco1/atu_port/scan_shift.log``,
+``build/checks/eco1/atu_slice/scan_shift.log``), which returned its pattern
+on every chain.
 
 The modes are set by the two test inputs, as listed below.
 
@@ -595,3 +607,42 @@ The limits of the views and figures are listed below.
 Source: the whole runs in ``build/signoff_port_full`` and
 ``build/signoff_slice_full`` (notes of the DRC, LVS, corners, power, slack
 and IR checks), and the constraints of both levels.
+
+13 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1, the decoder lock (*salekhard-atu
+interface*, section 9.2, and *salekhard-atu specification*, section 12). The
+partition changed by a scripted ECO on its routed database, and the top's
+layout database did not change. What changed for the chip is listed below.
+
+==================  ============================================================
+Item                Release 1.1
+==================  ============================================================
+Registers           Decoder control register bit 1, lock. Bits 63:2 reserved
+Scan                Chain 4 holds 1,220 flops per partition and 6,038 at the
+                    slice (section 11)
+Partition layout    105 cells added and 30 removed, no cell moved, 414 nets
+                    routed again. Ports, pins, pin order and outline are those
+                    of release 1.0, so ``atu_port.lef`` is unchanged
+Partition views     Written again from the patched layout. Every timing arc of
+                    release 1.0 is kept. At SS, 22 of 2,030 arcs moved by more
+                    than 0.5 ps, the most the setup constraint of
+                    ``sf_snp_msg[32]`` by 10.5 ps, whose wire was routed again
+                    beside a patched net
+Top                 Netlist, placement, clock tree, pins and wiring of release
+                    1.0. The GDS holds the patched partitions, and the timing
+                    reads their new views
+==================  ============================================================
+
+``make ECO=eco1 handoff`` gathers the views of release 1.1 into
+``build/handoff_eco1`` with a manifest, the same files as section 2: the
+patched partition's netlists, SPEF, GDS, LEF and Liberty, and the top's
+netlists, SPEF and constraints of release 1.0 with its GDS merged again.
+The flow tables (``correlation.txt``) are those of release 1.0 from
+``runs/``, because the ECO runs no flow stage that they measure.
+
+Source: ``runs/eco1.rst``, the ECO run's patch (``build/eco1/atu_port/eco_patch.json``)
+and a comparison of the partition's timing views of both releases. Some arcs
+of the TT and FF views have tables on other index points in release 1.1, and
+their entries were not compared one for one.

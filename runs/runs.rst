@@ -42,6 +42,8 @@ P12    atu_port   GDS, sign-off    +57.6     0       +12.5   0         0      5,
 T9     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    closure.rst
 R1     atu_port   GDS, sign-off    +57.6     0       +12.5   0         0      5,727    54.3    release.rst
 R1     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    release.rst
+E1     atu_port   ECO, sign-off    +57.4     0       +12.5   0         0      5,738    54.4    eco1.rst
+E2     atu_port   sign-off         +57.4     0       +12.5   0         0      5,738    54.4    eco1.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -74,6 +76,12 @@ R1 is the release run of release 1.0, commit ``173a1cc``: both levels rebuilt
 from a clean clone with an empty build folder, and the whole runs of both
 with the release bars (``release.rst``). Its layouts are those of P11 and T9
 (the same DEF), and its figures equal theirs.
+
+E1 is ECO 1 on the released partition (commit ``672eed5``): the decoder
+lock made by script on the routed database of release 1.0, which make
+rebuilt with the same DEF as R1, and the whole run of the partition's ECO
+configuration, recorded in ``signoff.csv`` (``eco1.rst``). E2 is the
+partition's whole ECO run with the release bars on the same layout.
 
 Area columns mix two figures, as before: the flow's design area (T5, P8) and
 the sign-off command's cell area (T3, P9, T6 and later sign-off runs).

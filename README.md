@@ -4,7 +4,9 @@ salekhard-atu is the host address translation slice of a CXL memory-pooling
 switch, in ASAP7 at 1.0 GHz. It translates the CXL.mem request headers of four
 host ports through per-port HDM decoders (1 to 16-way and 3, 6 and 12-way
 interleave) and a SEC-DED-protected segment table, and keeps a back-invalidate
-snoop filter for the segments that the hosts share. The top level `atu_slice`
+snoop filter for the segments that the hosts share. Release 1.1, made as an
+ECO on release 1.0, adds a lock that holds a decoder against further writes
+until the next core reset. The top level `atu_slice`
 holds four hardened copies of the port partition `atu_port` (four
 `fakeram_256x64` each) in a row along the north edge, and the snoop filter (four
 lanes on sixteen `fakeregfile_128x64`) in the south band.
@@ -18,6 +20,53 @@ them, the crossbar buses running south, the filter and its SRAMs in the south
 band.
 
 ## Status
+
+### Release 1.1 (ECO 1, decoder lock)
+
+Release 1.1 adds the decoder lock to release 1.0 as a functional ECO, made by
+script on the routed partition database of release 1.0 that make rebuilds
+(specification, section 12; interface specification, section 9.2). The
+released RTL, testbench, test cases and scripts are untouched: the change is
+the patches in `eco/eco1`, applied to a copy, and the ECO stage in
+`flow/eco`. The partition's ECO configuration gave **SIGNOFF PASS** in whole runs on the
+layouts that commit `672eed5` builds (run E1, recorded, and run E2 with the
+release bars). The top's whole run E3 had not ended at this commit. The release run of 1.1, a
+clean clone with an empty build folder running `make signoff`, has not been
+made, so **release 1.1 is not declared**, and the top's whole run with the
+release bars is open with it.
+
+| ECO target | Bar | Result (runs E1 to E3) |
+|---|---|---|
+| Partition ports, pins, pin order, outline | unchanged | unchanged (`[frozen]` ports, pins, pin_order, outline) |
+| Start cells moved | 0 | 0 |
+| Cells added | <= 200 | 105 (16 lock registers, 89 gates) |
+| Cells removed | the dead gates only, each listed | 30, listed under `except` |
+| Partition clock tree | only the 16 new sinks | the 16 lock registers only |
+| Partition setup / hold slack | within 10 ps of +57.6 / +12.5 ps | +57.4 / +12.5 ps |
+| Top database (netlist, placement, tree, pins, every layer) | unchanged | run E3 not ended |
+| Top setup / hold slack | within 10 ps of +56.7 / +9.8 ps | run E3 not ended |
+| Flat timing, both levels | met | setup +46.2 ps at SS, hold +9.7 ps at FF (own check) |
+| Clock insertion, skew, flat | <= 595 ps, <= 100 ps | 459.2 ps, 48.2 ps (own check) |
+| Scan shift, chain 4 | every chain | 1,220 flops per partition, 6,038 at the slice, all chains pass |
+| Four-state, floorplan | pass | pass on both levels |
+| Equivalence | ECO netlist = patched synthesis and RTL | sign-off `equiv` pass; eqcheck EQUIVALENT |
+| Bench, coverage, mutants (partition / top) | all pass, 90%, 85% / 70% | pass, 99.7% / 99.0% lines, 30+19 / 29+19 caught |
+
+The ECO stage adds 105 cells and removes 30 in about a minute; the run
+record is [runs/eco1.rst](runs/eco1.rst), the release notes with the two
+compatibility cases are [runs/release_1_1.rst](runs/release_1_1.rst), and
+the new cells are drawn in `doc/figures/atu_port_eco1_cells.png`.
+make rebuilds release 1.0's partition from an empty folder to the same DEF as
+its release run R1.
+
+Open for release 1.1:
+
+- The release run from a clean checkout (`make signoff`, about four hours),
+  with the top's whole run under the release bars.
+- The signed-off figures rest on abstract and typical-only SRAM views and,
+  at the top, on the partitions' timing views, as in release 1.0.
+
+### Release 1.0
 
 **Release 1.0 is commit `173a1cc`** (tag `v1.0`). Both levels are **signed off** there:
 its release run R1, a clean clone with an empty build folder running
@@ -100,30 +149,37 @@ The project needs the machine's sign-off command `signoff`, which judges every
 result; only its SIGNOFF PASS counts as signed off. The synthesis,
 place-and-route, simulation and equivalence tools and the step that each runs
 are named in [tools/README.rst](tools/README.rst). The open tools used are
-OpenROAD, OpenSTA, Yosys, SymbiYosys, Verilator and KLayout, with the ASAP7
+OpenROAD, OpenSTA, Yosys (with ABC, which the ECO script calls), SymbiYosys,
+Verilator and KLayout, with GNU patch for the ECO sources, the ASAP7
 platform in `$FLOW_HOME` and Debian's `rumur` for the protocol models.
 `build/` may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make` | both levels to GDS, the partition's LEF and Liberty, the top's picture |
+| `make` | both levels of release 1.0 to GDS, the partition's LEF and Liberty, the top's picture, then ECO 1 on them (release 1.1) |
 | `make LEVEL=atu_port gds views` | the partition to GDS, LEF and Liberty |
 | `make LEVEL=atu_slice gds` | the top to GDS |
+| `make ECO=eco1 LEVEL=atu_port views` | release 1.0's partition, then ECO 1 on its routed database, to GDS, LEF and Liberty |
+| `make ECO=eco1 LEVEL=atu_slice gds` | the top of release 1.1: release 1.0's layout merged with the patched partition |
+| `make ECO=eco1 LEVEL=atu_port eco-picture` | the patched partition with the new cells highlighted |
+| `make ECO=eco1 LEVEL=atu_port equiv-final` | equivalence of the patched partition's final netlist with the patched RTL |
 | `make ci` | what CI runs (the test command) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make proofs` | the proofs of the equivalent mutants |
 | `make sizes` | logic cells by module, from a synthesis that keeps the hierarchy |
-| `make clock-check flat-timing scan-shift four-state correlation` | the project's own checks |
-| `make LEVEL=<level> signoff-full` | the whole sign-off run of a level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest |
-| `make signoff` | both levels to GDS, both whole runs, the own checks and the hand-off views |
+| `make clock-check flat-timing scan-shift four-state correlation` | the project's own checks (with `ECO=eco1`, on the layouts of release 1.1) |
+| `make LEVEL=<level> signoff-full` | the whole sign-off run of a level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `ECO=eco1` runs the level's ECO configuration) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest (`ECO=eco1`: release 1.1 in `build/handoff_eco1`) |
+| `make signoff` | release 1.1: release 1.0's layouts, ECO 1, both ECO configurations' whole runs, the own checks on the ECO layouts and the hand-off views |
+| `make signoff-1.0` | release 1.0: both levels to GDS, both whole runs, the own checks and the hand-off views |
 
 The flow repeats a layout exactly at a fixed thread count, `THREADS=4` by
 default. The sign-off runs take `SIGNOFF_JOBS` and `SIGNOFF_CPUS`, which
 leave the layouts unchanged.
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutant checks on both levels, the partition's flow through
+bench, coverage and mutant checks on both levels, the lock, design and bench
+checks of both ECO configurations, the partition's flow through
 placement with its checks of constraints, macros and supplies, equivalence of
 that netlist with the RTL, the early sign-off of both levels, and the floorplan
 check.
@@ -141,3 +197,5 @@ check.
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
 | [runs/closure.rst](runs/closure.rst) | closure on one commit: flow results, mutants, own checks on bad input, worst paths |
 | [runs/runs.rst](runs/runs.rst) | table and records of the layout runs |
+| [runs/eco1.rst](runs/eco1.rst) | ECO 1: logic patch, layout change and sign-off of the decoder lock |
+| [runs/release_1_1.rst](runs/release_1_1.rst) | release notes of release 1.1 |
