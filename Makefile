@@ -88,7 +88,7 @@ PORT_BUILD := build/$(if $(ECO),$(ECO)/)atu_port
 ifeq ($(LEVEL),atu_slice)
 BLOCK_VIEWS := $(call views_of,$(PORT_BUILD))
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) LEVEL=atu_port views
+	$(MAKE) LEVEL=atu_port BUILD=$(PORT_BUILD) views
 endif
 
 # Synthesis of the top reads the partition's slow view once there is one.
@@ -151,7 +151,7 @@ BLOCK_GDS := $(if $(filter atu_slice,$(LEVEL)),$(PORT_BUILD)/7_final.gds)
 
 ifeq ($(LEVEL),atu_slice)
 $(BLOCK_GDS): FORCE
-	$(MAKE) LEVEL=atu_port gds
+	$(MAKE) LEVEL=atu_port BUILD=$(PORT_BUILD) gds
 endif
 
 # The top of an ECO has its own merge (flow/eco/eco.mk).
