@@ -93,7 +93,10 @@ ifeq ($(LEVEL),atu_slice)
 
 ECO_TOP_START := build/atu_slice
 
+# The released top is synthesized with the released partition's slow view,
+# which must exist before its make starts.
 $(ECO_TOP_START)/7_final.def: FORCE
+	$(MAKE) LEVEL=atu_port ECO= BUILD=$(ECO_START) views
 	$(MAKE) LEVEL=atu_slice ECO= BUILD=$(ECO_TOP_START) gds
 
 ECO_GDS_INPUTS := flow/gds.py flow/settings/atu_slice.tcl $(ECO_TOP_START)/7_final.def $(TECH_FILES) \
