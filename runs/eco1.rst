@@ -70,6 +70,13 @@ chain 4 holds 1,220 flops (6,038 at the slice). The 328 nets that the patch
 touched lost their wires and were routed again incrementally. The router
 then found no violation, and the released finish stage filled the rows.
 
+The picture below, drawn by ``flow/eco/eco_picture.tcl`` (``make ECO=eco1
+LEVEL=atu_port eco-picture``) from the patched layout, shows the lock
+registers in yellow and the new gates in green, beside the decoder registers
+and the ring access logic in the west half of the core.
+
+.. image:: ../doc/figures/atu_port_eco1_cells.png
+
 The stage took about 50 s, with the patch computation (10 s), synthesis of
 the patched copy (15 s) and the finish stage. Figures from the flow's own
 reports of the stage are listed below, with the released layout's.
@@ -151,9 +158,11 @@ Equivalence (eqcheck)      final netlist against the patched RTL: EQUIVALENT
 =========================  =======================================================
 
 The ECO repeats exactly. From an empty folder, synthesis, patch, layout and
-finish gave the same DEF in about a minute, and release 1.0's partition,
-rebuilt from an empty folder by this commit's flow, gave the same DEF as the
-release run R1 (``6_route.def`` and ``7_final.def``).
+finish gave the same DEF in about a minute. A clean clone with an empty build
+folder then rebuilt release 1.0's partition and top with the same DEFs as
+the release run R1, the patched partition with the same DEF as E1, and the
+top's GDS of release 1.1 with the same size as E3's, differing only in the
+date of its header.
 
 
 5 Not done

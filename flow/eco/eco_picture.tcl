@@ -22,6 +22,6 @@ proc draw_picture {path} {
   gui::set_display_controls "Misc/Scale bar" visible true
   select -type Inst -name "eco1_*" -highlight 0
   select -type Inst -name "u_decoders.locked*" -highlight 1
-  save_image -width 1200 $path
+  save_image -width 800 $path
 }
 gui::show [list draw_picture $build/eco_cells.png] false

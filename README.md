@@ -56,8 +56,10 @@ The ECO stage adds 105 cells and removes 30 in about a minute; the run
 record is [runs/eco1.rst](runs/eco1.rst), the release notes with the two
 compatibility cases are [runs/release_1_1.rst](runs/release_1_1.rst), and
 the new cells are drawn in `doc/figures/atu_port_eco1_cells.png`.
-make rebuilds release 1.0's partition from an empty folder to the same DEF as
-its release run R1.
+A clean clone with an empty build folder (`make ECO=eco1 LEVEL=atu_port
+views`, then `make ECO=eco1 LEVEL=atu_slice gds`, at four threads) rebuilt
+both levels of release 1.0 with the same DEFs as its release run R1, and the
+patched partition with the same DEF as run E1.
 
 Open for release 1.1:
 
