@@ -45,3 +45,19 @@ atu_slice,setup_slack_ns,0.056744
 atu_slice,synth_cells,43653
 atu_slice,timed_endpoints,40286
 atu_slice,wire_length_um,669953
+atu_slice_eco1,bench_cycles,9787
+atu_slice_eco1,bench_translations_per_cycle,3.992
+atu_slice_eco1,bench_translations_per_cycle_overflow,2.698
+atu_slice_eco1,cell_area_um2,8934.58
+atu_slice_eco1,core_area_um2,154438
+atu_slice_eco1,die_area_um2,156245
+atu_slice_eco1,excepted_endpoints,3704
+atu_slice_eco1,exceptions,16
+atu_slice_eco1,hold_slack_ns,0.009761
+atu_slice_eco1,max_delays_ns,6
+atu_slice_eco1,period_ns,1
+atu_slice_eco1,power_mw,289.98
+atu_slice_eco1,setup_slack_ns,0.056744
+atu_slice_eco1,synth_cells,43653
+atu_slice_eco1,timed_endpoints,40286
+atu_slice_eco1,wire_length_um,669953

@@ -6,9 +6,10 @@ include  = "signoff/atu_slice.limits.toml"
 design   = "designs/atu_slice_eco1.json"
 patience = 2
 
-# The final layout; -D layout=build/atu_slice/4_place runs a check on an earlier one.
+# The final layout is the released top's DEF, as the ECO's build copies it
+# beside the GDS merged with the patched partition.
 [vars]
-layout = "build/atu_slice/7_final"
+layout = "build/eco1/atu_slice/7_final"
 
 [files]
 synth = "build/atu_slice/1_synth.v"
@@ -163,9 +164,11 @@ workload = "test=workload +ring_at_speed"
 # The top's database is the released one. Only its GDS, merged with the
 # patched partition, and its timing, through the partition's new views,
 # change.
+# The start is the released top's routed database before fill, as for the
+# partition; the sign-off command refuses a start equal to the final layout.
 [frozen]
-start  = "build/atu_slice/7_final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start  = "build/atu_slice/6_route.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "the ECO changes the partition only; the top's netlist, placement, tree, pins and wiring stay as released"
 
