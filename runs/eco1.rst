@@ -139,7 +139,46 @@ proof fail on the planted fault::
     SIGNOFF PASS atu_port_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 
-The top's whole ECO run E3 had not ended at this commit.
+Run E3 is the top's whole ECO run (``make ECO=eco1 LEVEL=atu_slice
+signoff-full SIGNOFF_FLAGS=--record``, 10 jobs, 10,330 s), on the released
+top's layout merged with E1's partition. It passed 29 checks, among them the
+bench on the patched RTL in place, the check of the levels against E1's
+report, DRC, LVS and routing of the new GDS, and every goal, and recorded its
+figures. Its frozen check could not run, so the verdict is FAIL::
+
+    PASS  mutants      2 of 2 items passed, 1623 s
+    PASS  drc          3 of 3 items passed, 4292 s
+    PASS  ir           2 of 2 items passed, 10329 s
+    SIGNOFF FAIL atu_slice_eco1 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, faults, record
+
+    frozen error: run error frozen.start is the final layout itself
+    levels pass: atu_port pass build/signoff_port_eco1_full/report.json says PASS
+
+The frozen start was the released top's final DEF, the very layout that the
+run signs off, and the sign-off command refuses such a start even from a copy
+of the file in another folder. The start is now the released top's routed
+database before fill (``build/atu_slice/6_route.def``), as for the
+partition, without the base-layers item, since fill cells are all that the
+finish stage adds. Run E4, the frozen check alone on the corrected
+configuration, passed. A whole run on it has not been made::
+
+    PASS  frozen       25 of 25 items passed, 279 s
+
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 0
+    items: ports, netlist, clock_tree, placement, pins, pin_order, outline, layer/M1 to layer/V9
+
+The figures of E3 against release 1.0's run T9 are listed below.
+
+========================  ==========  ==========
+Figure                    T9 (1.0)    E3 (1.1)
+========================  ==========  ==========
+Setup slack, SS           +56.7 ps    +56.7 ps
+Hold slack, FF            +9.8 ps     +9.8 ps
+Power, workload           289.9 mW    290.0 mW
+Static IR drop            1.88%       1.88%
+Translations per cycle    3.992       3.992
+Mutants (all, control)    29, 19      29, 19
+========================  ==========  ==========
 
 The project's own checks ran on the ECO layouts from make
 (``make ECO=eco1 clock-check flat-timing scan-shift four-state`` and the

@@ -39,7 +39,10 @@ A ring reset cuts a lock write         The core can still complete the write, so
 
 Release 1.1 is not declared yet. The partition's ECO configuration gave SIGNOFF PASS in
 whole runs on the layouts that commit ``672eed5`` builds (``eco1.rst``,
-runs E1 and E2), the second with the release bars. The
+runs E1 and E2), the second with the release bars. The top's whole run E3
+passed every check but ``frozen``, which could not run on its configuration
+and passed alone (E4) once the configuration was corrected, so the top is
+not signed off in release 1.1 yet. The
 release run, a clean clone with an empty build folder running ``make
 signoff SIGNOFF_FLAGS=--release``, which rebuilds release 1.0, applies the
 ECO, runs both ECO configurations whole with the release bars, the own
@@ -51,6 +54,4 @@ The hand-off views of release 1.1 (``make ECO=eco1 handoff``) were built on
 the same layouts. Their manifest lists 26 files. The partition's LEF equals
 that of release 1.0, and the top's netlists, SPEF and constraints are those of
 release 1.0.
-
-The top's run E3 had not ended at this commit.
 

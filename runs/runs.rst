@@ -44,6 +44,8 @@ R1     atu_port   GDS, sign-off    +57.6     0       +12.5   0         0      5,
 R1     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    release.rst
 E1     atu_port   ECO, sign-off    +57.4     0       +12.5   0         0      5,738    54.4    eco1.rst
 E2     atu_port   sign-off         +57.4     0       +12.5   0         0      5,738    54.4    eco1.rst
+E3     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    eco1.rst
+E4     atu_slice  frozen check     --        --      --      --        --     --       --      eco1.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -81,7 +83,12 @@ E1 is ECO 1 on the released partition (commit ``672eed5``): the decoder
 lock made by script on the routed database of release 1.0, which make
 rebuilt with the same DEF as R1, and the whole run of the partition's ECO
 configuration, recorded in ``signoff.csv`` (``eco1.rst``). E2 is the
-partition's whole ECO run with the release bars on the same layout.
+partition's whole ECO run with the release bars on the same layout. E3 is the
+top of release 1.1, the layout of T9 and R1 merged with E1's partition, and
+the whole run of the top's ECO configuration, recorded: 29 checks passed and
+``frozen`` failed, because its start was the final DEF itself. E4 is the
+frozen check alone, with the released routed database before fill as its
+start: no cell, pin or wire changed.
 
 Area columns mix two figures, as before: the flow's design area (T5, P8) and
 the sign-off command's cell area (T3, P9, T6 and later sign-off runs).

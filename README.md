@@ -30,12 +30,20 @@ released RTL, testbench, test cases and scripts are untouched: the change is
 the patches in `eco/eco1`, applied to a copy, and the ECO stage in
 `flow/eco`. The partition's ECO configuration gave **SIGNOFF PASS** in whole runs on the
 layouts that commit `672eed5` builds (run E1, recorded, and run E2 with the
-release bars). The top's whole run E3 had not ended at this commit. The release run of 1.1, a
+release bars). The top's whole run E3, recorded, passed 29 checks, its
+check of the levels against E1 and every ECO goal, but gave **SIGNOFF
+FAIL** on one check: `frozen` could not run, because the configuration's
+start was the released final DEF, which the sign-off command refuses as the
+start of that same layout. The start is now the released top's routed
+database before fill, as for the partition, and the frozen check then passed
+in a run of its own (E4: 25 of 25 items, no cell or net changed). **The top of release 1.1
+is therefore not signed off** until a whole run on the corrected
+configuration passes. The release run of 1.1, a
 clean clone with an empty build folder running `make signoff`, has not been
 made, so **release 1.1 is not declared**, and the top's whole run with the
 release bars is open with it.
 
-| ECO target | Bar | Result (runs E1 to E3) |
+| ECO target | Bar | Result (runs E1 to E4) |
 |---|---|---|
 | Partition ports, pins, pin order, outline | unchanged | unchanged (`[frozen]` ports, pins, pin_order, outline) |
 | Start cells moved | 0 | 0 |
@@ -43,9 +51,9 @@ release bars is open with it.
 | Cells removed | the dead gates only, each listed | 30, listed under `except` |
 | Partition clock tree | only the 16 new sinks | the 16 lock registers only |
 | Partition setup / hold slack | within 10 ps of +57.6 / +12.5 ps | +57.4 / +12.5 ps |
-| Top database (netlist, placement, tree, pins, every layer) | unchanged | run E3 not ended |
-| Top setup / hold slack | within 10 ps of +56.7 / +9.8 ps | run E3 not ended |
-| Flat timing, both levels | met | setup +46.2 ps at SS, hold +9.7 ps at FF (own check) |
+| Top database (netlist, placement, tree, pins, every layer) | unchanged | unchanged (E4, frozen check alone; E3 failed it on its configuration) |
+| Top setup / hold slack | within 10 ps of +56.7 / +9.8 ps | +56.7 / +9.8 ps (E3) |
+| Flat timing, both levels | met | setup +46.1 ps at SS, hold +9.7 ps at FF (own check) |
 | Clock insertion, skew, flat | <= 595 ps, <= 100 ps | 459.2 ps, 48.2 ps (own check) |
 | Scan shift, chain 4 | every chain | 1,220 flops per partition, 6,038 at the slice, all chains pass |
 | Four-state, floorplan | pass | pass on both levels |
@@ -63,8 +71,14 @@ patched partition with the same DEF as run E1.
 
 Open for release 1.1:
 
+- A whole run of the top's ECO configuration as now committed; E3 passed
+  every check but `frozen`, which E4 then passed alone.
 - The release run from a clean checkout (`make signoff`, about four hours),
   with the top's whole run under the release bars.
+- Two further lock checks, written after the runs (a write to offset 5
+  beside a locked decoder, and a block of `lock.hex` that writes beside a
+  locked decoder), are not in the patch ([runs/eco1.rst](runs/eco1.rst),
+  section 5).
 - The signed-off figures rest on abstract and typical-only SRAM views and,
   at the top, on the partitions' timing views, as in release 1.0.
 
