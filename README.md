@@ -60,10 +60,10 @@ release bars is open with it.
 | Equivalence | ECO netlist = patched synthesis and RTL | sign-off `equiv` pass; eqcheck EQUIVALENT |
 | Bench, coverage, mutants (partition / top) | all pass, 90%, 85% / 70% | pass, 99.7% / 99.0% lines, 30+19 / 29+19 caught |
 
-The ECO stage adds 105 cells and removes 30 in about a minute; the run
-record is [runs/eco1.rst](runs/eco1.rst), the release notes with the two
-compatibility cases are [runs/release_1_1.rst](runs/release_1_1.rst), and
-the new cells are drawn in `doc/figures/atu_port_eco1_cells.png`.
+The ECO stage adds 105 cells and removes 30 in about a minute. Its run
+record is [runs/eco1.rst](runs/eco1.rst), and the release notes with the two
+compatibility cases are [runs/release_1_1.rst](runs/release_1_1.rst). The
+new cells are drawn in `doc/figures/atu_port_eco1_cells.png`.
 A clean clone with an empty build folder (`make ECO=eco1 LEVEL=atu_port
 views`, then `make ECO=eco1 LEVEL=atu_slice gds`, at four threads) rebuilt
 both levels of release 1.0 with the same DEFs as its release run R1, and the
@@ -79,6 +79,10 @@ Open for release 1.1:
   beside a locked decoder, and a block of `lock.hex` that writes beside a
   locked decoder), are not in the patch ([runs/eco1.rst](runs/eco1.rst),
   section 5).
+- Partition mutant 103 survives the benches, as mutant 102 did in release
+  1.0, and has a proof that it changes no output under an assumption on the
+  lock's stability (`make ECO=eco1 proofs`). The top's survivors 2 and 91 are
+  those of release 1.0.
 - The signed-off figures rest on abstract and typical-only SRAM views and,
   at the top, on the partitions' timing views, as in release 1.0.
 
