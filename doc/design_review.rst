@@ -325,7 +325,7 @@ until its run passes, and the status column records the result.
        the scan check.
      - the top's whole ECO run (bench, levels), and the scan shift simulation
        through chain 4 at 6,038 flops
-     - passed in run E3 (bench, levels) and the scan check
+     - passed in runs E3 and R2 (bench, levels) and the scan check
    * - ECO1-4 Bit 1 in release 1.0
      - A driver of release 1.0 that commits with 0x3 or all ones now locks
        the decoder, and one that uncommits with 0x2 is refused. A lock write

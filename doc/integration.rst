@@ -635,10 +635,15 @@ Top                 Netlist, placement, clock tree, pins and wiring of release
                     reads their new views
 ==================  ============================================================
 
+Release 1.1 is commit ``083e75e``. Its release run R2 rebuilt release 1.0
+and the ECO from a clean clone and gave SIGNOFF PASS on both ECO
+configurations with the release bars (``runs/release_1_1.rst``).
+
 ``make ECO=eco1 handoff`` gathers the views of release 1.1 into
 ``build/handoff_eco1`` with a manifest, the same files as section 2: the
 patched partition's netlists, SPEF, GDS, LEF and Liberty, and the top's
-netlists, SPEF and constraints of release 1.0 with its GDS merged again.
+netlists, SPEF and constraints of release 1.0 with its GDS merged again. The manifest of R2's
+hand-off is kept as ``runs/handoff_manifest_1_1.txt``.
 The flow tables (``correlation.txt``) are those of release 1.0 from
 ``runs/``, because the ECO runs no flow stage that they measure.
 

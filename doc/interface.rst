@@ -105,14 +105,14 @@ Bits        Name   Meaning
 The opcodes and the permissions that each needs are listed below. Codes 4 to
 15 are answered with a BAD_OPCODE completion.
 
-====  ==========  ===========  ============================
+====  ==========  ============  ============================
 op    Name        Filter class  Descriptor permission needed
-====  ==========  ===========  ============================
-0     RD_SHARED   RdS          read
-1     RD_OWN      RdX          read and write
-2     EVICT       Evict        read
-3     WRITEBACK   Writeback    write
-====  ==========  ===========  ============================
+====  ==========  ============  ============================
+0     RD_SHARED   RdS           read
+1     RD_OWN      RdX           read and write
+2     EVICT       Evict         read
+3     WRITEBACK   Writeback     write
+====  ==========  ============  ============================
 
 4.2 Crossbar header
 -------------------

@@ -81,13 +81,13 @@ The stage took about 50 s, with the patch computation (10 s), synthesis of
 the patched copy (15 s) and the finish stage. Figures from the flow's own
 reports of the stage are listed below, with the released layout's.
 
-=======================  ==========  ===========  ==========
-Figure                   Release 1.0 Global route  ECO, final
-=======================  ==========  ===========  ==========
-Setup WNS, SS (ps)       +52.7       +47.4        +52.7
-Hold WNS, FF (ps)        +12.8       +11.9        +12.8
-Router violations        0           --           0
-=======================  ==========  ===========  ==========
+=======================  ===========  ============  ==========
+Figure                   Release 1.0  Global route  ECO, final
+=======================  ===========  ============  ==========
+Setup WNS, SS (ps)       +52.7        +47.4         +52.7
+Hold WNS, FF (ps)        +12.8        +11.9         +12.8
+Router violations        0            --            0
+=======================  ===========  ============  ==========
 
 Paths through the new cells keep margin. The worst setup path through them
 runs from ``u_ring_node.u_access.reg_addr[7]`` into the enable of decoder 6's
@@ -160,7 +160,8 @@ of the file in another folder. The start is now the released top's routed
 database before fill (``build/atu_slice/6_route.def``), as for the
 partition, without the base-layers item, since fill cells are all that the
 finish stage adds. Run E4, the frozen check alone on the corrected
-configuration, passed. A whole run on it has not been made::
+configuration, passed, and the release run R2 then passed the whole
+configuration (``release_1_1.rst``). E4's lines::
 
     PASS  frozen       25 of 25 items passed, 279 s
 
@@ -207,10 +208,6 @@ date of its header.
 5 Not done
 ==========
 
-- The release run of release 1.1, a clean checkout running ``make
-  signoff``, was not made in this round. It takes about four hours, most of
-  them in the top's whole run, and the top's whole run under the release
-  bars stays open with it.
 - Partition mutant 103 (``pending`` inverted for ``reg_status``) survives the
   benches, as the same mutant (102) did in release 1.0. No test can reach it,
   because the ring node holds the access fields still and the lock changes
@@ -221,7 +218,13 @@ date of its header.
   and is unchanged.
 - Two later checks of the lock tests, a write to offset 5 beside a locked
   decoder (status 2) and a block of ``lock.hex`` that writes beside a locked
-  decoder, were not in the benches of these runs and are not in the patch.
+  decoder, were not in the benches of these runs, nor of the release run
+  R2, and are not in the patch. In run E5, a separate checkout of commit
+  ``083e75e`` with both checks applied as a third patch, the benches of
+  both ECO configurations passed with them (design and
+  bench groups, 13 and 16 bench items, bench cycles 11,306 and 9,787 as recorded). Coverage,
+  mutants and the whole runs were not made with them, so they wait for the
+  next change of the patch.
 - The top's bench takes about 30 to 34 s of the 40 s allowed for all its
   runs on a loaded machine. The lock tests added about 1.5 s.
 - The comparison of the partition's timing views before and after the ECO

@@ -9,7 +9,7 @@ salekhard-atu release
 1 Status
 ========
 
-Release 1.0 is commit ``173a1cc``, tagged ``v1.0``. Its release run, R1, was
+Release 1.0 is commit ``173a1cc``. Its release run, R1, was
 made from a clean clone of that commit with an empty build folder:
 
 .. code-block:: text

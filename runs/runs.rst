@@ -46,6 +46,8 @@ E1     atu_port   ECO, sign-off    +57.4     0       +12.5   0         0      5,
 E2     atu_port   sign-off         +57.4     0       +12.5   0         0      5,738    54.4    eco1.rst
 E3     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    eco1.rst
 E4     atu_slice  frozen check     --        --      --      --        --     --       --      eco1.rst
+R2     atu_port   ECO, sign-off    +57.4     0       +12.5   0         0      5,738    54.4    release_1_1.rst
+R2     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    release_1_1.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -89,6 +91,13 @@ the whole run of the top's ECO configuration, recorded: 29 checks passed and
 ``frozen`` failed, because its start was the final DEF itself. E4 is the
 frozen check alone, with the released routed database before fill as its
 start: no cell, pin or wire changed.
+
+R2 is the release run of release 1.1, commit ``083e75e``: release 1.0
+rebuilt from a clean clone with an empty build folder (the same DEFs as R1),
+ECO 1 applied (the same partition DEF as E1), and the whole runs of both ECO
+configurations with the release bars, on the top's corrected configuration
+(``release_1_1.rst``). Both gave SIGNOFF PASS, and their figures equal those
+of E1 and E3.
 
 Area columns mix two figures, as before: the flow's design area (T5, P8) and
 the sign-off command's cell area (T3, P9, T6 and later sign-off runs).

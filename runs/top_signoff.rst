@@ -2,9 +2,9 @@
 .. top_signoff.rst : whole sign-off of the top and the fixes after it
 .. ==========================================================================
 
-==========================================
+===========================================
 Run T3 and after: whole sign-off of the top
-==========================================
+===========================================
 
 1 Run T3
 ========

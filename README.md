@@ -23,27 +23,23 @@ band.
 
 ### Release 1.1 (ECO 1, decoder lock)
 
-Release 1.1 adds the decoder lock to release 1.0 as a functional ECO, made by
-script on the routed partition database of release 1.0 that make rebuilds
-(specification, section 12; interface specification, section 9.2). The
-released RTL, testbench, test cases and scripts are untouched: the change is
-the patches in `eco/eco1`, applied to a copy, and the ECO stage in
-`flow/eco`. The partition's ECO configuration gave **SIGNOFF PASS** in whole runs on the
-layouts that commit `672eed5` builds (run E1, recorded, and run E2 with the
-release bars). The top's whole run E3, recorded, passed 29 checks, its
-check of the levels against E1 and every ECO goal, but gave **SIGNOFF
-FAIL** on one check: `frozen` could not run, because the configuration's
-start was the released final DEF, which the sign-off command refuses as the
-start of that same layout. The start is now the released top's routed
-database before fill, as for the partition, and the frozen check then passed
-in a run of its own (E4: 25 of 25 items, no cell or net changed). **The top of release 1.1
-is therefore not signed off** until a whole run on the corrected
-configuration passes. The release run of 1.1, a
-clean clone with an empty build folder running `make signoff`, has not been
-made, so **release 1.1 is not declared**, and the top's whole run with the
-release bars is open with it.
+**Release 1.1 is commit `083e75e`**, and both levels are **signed off**
+there. Release 1.1 adds the decoder lock to release 1.0 as a functional ECO,
+made by script on the routed partition database of release 1.0 that make
+rebuilds (specification, section 12; interface specification, section 9.2).
+The released RTL, testbench, test cases and scripts are untouched: the change
+is the patches in `eco/eco1`, applied to a copy, and the ECO stage in
+`flow/eco`. Its release run R2, a clean clone with an empty build folder
+running `make signoff SIGNOFF_FLAGS=--release`, rebuilt release 1.0 with the
+same DEFs as R1, applied the ECO (the same partition DEF as run E1), gave
+**SIGNOFF PASS** in the whole runs of both ECO configurations with the
+release bars and the lock check applied (31 checks each, frozen, goals and
+record included), passed every own check on the ECO layouts and built the
+hand-off views, in 11,839 s. The figures below come from R2; its record is
+[runs/release_1_1.rst](runs/release_1_1.rst). The later commits change only
+documents and run records.
 
-| ECO target | Bar | Result (runs E1 to E4) |
+| ECO target | Bar | Result (release run R2) |
 |---|---|---|
 | Partition ports, pins, pin order, outline | unchanged | unchanged (`[frozen]` ports, pins, pin_order, outline) |
 | Start cells moved | 0 | 0 |
@@ -51,34 +47,32 @@ release bars is open with it.
 | Cells removed | the dead gates only, each listed | 30, listed under `except` |
 | Partition clock tree | only the 16 new sinks | the 16 lock registers only |
 | Partition setup / hold slack | within 10 ps of +57.6 / +12.5 ps | +57.4 / +12.5 ps |
-| Top database (netlist, placement, tree, pins, every layer) | unchanged | unchanged (E4, frozen check alone; E3 failed it on its configuration) |
-| Top setup / hold slack | within 10 ps of +56.7 / +9.8 ps | +56.7 / +9.8 ps (E3) |
-| Flat timing, both levels | met | setup +46.1 ps at SS, hold +9.7 ps at FF (own check) |
+| Top database (netlist, placement, tree, pins, every layer) | unchanged | unchanged (`[frozen]`, 25 items, 0 changes) |
+| Top setup / hold slack | within 10 ps of +56.7 / +9.8 ps | +56.7 / +9.8 ps |
+| Flat timing, both levels | met | setup +46.2 ps at SS, hold +9.7 ps at FF (own check) |
 | Clock insertion, skew, flat | <= 595 ps, <= 100 ps | 459.2 ps, 48.2 ps (own check) |
 | Scan shift, chain 4 | every chain | 1,220 flops per partition, 6,038 at the slice, all chains pass |
 | Four-state, floorplan | pass | pass on both levels |
-| Equivalence | ECO netlist = patched synthesis and RTL | sign-off `equiv` pass; eqcheck EQUIVALENT |
+| Equivalence | ECO netlist = patched synthesis and RTL | sign-off `equiv` pass; eqcheck EQUIVALENT (`make ECO=eco1 equiv-final`, on the same netlist before R2) |
 | Bench, coverage, mutants (partition / top) | all pass, 90%, 85% / 70% | pass, 99.7% / 99.0% lines, 30+19 / 29+19 caught |
 
 The ECO stage adds 105 cells and removes 30 in about a minute. Its run
 record is [runs/eco1.rst](runs/eco1.rst), and the release notes with the two
 compatibility cases are [runs/release_1_1.rst](runs/release_1_1.rst). The
 new cells are drawn in `doc/figures/atu_port_eco1_cells.png`.
-A clean clone with an empty build folder (`make ECO=eco1 LEVEL=atu_port
-views`, then `make ECO=eco1 LEVEL=atu_slice gds`, at four threads) rebuilt
-both levels of release 1.0 with the same DEFs as its release run R1, and the
-patched partition with the same DEF as run E1.
 
 Open for release 1.1:
 
-- A whole run of the top's ECO configuration as now committed; E3 passed
-  every check but `frozen`, which E4 then passed alone.
-- The release run from a clean checkout (`make signoff`, about four hours),
-  with the top's whole run under the release bars.
 - Two further lock checks, written after the runs (a write to offset 5
   beside a locked decoder, and a block of `lock.hex` that writes beside a
-  locked decoder), are not in the patch ([runs/eco1.rst](runs/eco1.rst),
-  section 5).
+  locked decoder), are not in the patch, so R2 ran without them; with them
+  applied in a separate checkout (run E5), the benches of both levels passed,
+  while coverage, mutants and whole runs were not made with them
+  ([runs/eco1.rst](runs/eco1.rst), section 5).
+- CI (`make ci`) took 1,923 s on the last landing, with the ECO benches
+  added: above its 20-minute aim.
+- The top's bench takes about 30 to 34 s of its 40 s allowance on a loaded
+  machine.
 - Partition mutant 103 survives the benches, as mutant 102 did in release
   1.0, and has a proof that it changes no output under an assumption on the
   lock's stability (`make ECO=eco1 proofs`). The top's survivors 2 and 91 are
@@ -88,9 +82,9 @@ Open for release 1.1:
 
 ### Release 1.0
 
-**Release 1.0 is commit `173a1cc`** (tag `v1.0`). Both levels are **signed off** there:
+**Release 1.0 is commit `173a1cc`**. Both levels are **signed off** there:
 its release run R1, a clean clone with an empty build folder running
-`make signoff SIGNOFF_FLAGS=--release`, rebuilt both levels to GDS, gave
+`make signoff SIGNOFF_FLAGS=--release` (now `make signoff-1.0`), rebuilt both levels to GDS, gave
 SIGNOFF PASS in the whole sign-off run of the partition (30 checks passed)
 and of the top (31 checks passed), with the release bars and the lock check
 applied, passed every own check and built the hand-off views, in 13,689 s.
