@@ -168,8 +168,23 @@ Release 1.0 rebuilds                               the same final DEFs as R1
 - Partition mutant 103 survives the benches and has a proof that it changes
   no output, under an assumption on the lock's stability; the top's survivors
   2 and 91 are those of release 1.0, with their proofs.
-- CI (``make ci``) took 1,923 s on the last landing before R2, with the ECO
-  benches added: above the 20-minute aim.
+- CI is above its 20-minute aim. ``.ci/run`` in a clean clone of commit
+  ``16ae499`` with an empty HOME passed 9 of 9 steps in 1,643 s, of which
+  the benches of the ECO configurations (lock, design and bench groups) took
+  208 s:
+
+  .. code-block:: text
+
+     PASS  bench-atu_port (166 s)
+     PASS  bench-atu_slice (946 s)
+     PASS  bench-eco1-atu_port (56 s)
+     PASS  bench-eco1-atu_slice (152 s)
+     PASS  LEVEL=atu_port,place-check (28 s)
+     PASS  LEVEL=atu_port,equiv-place (11 s)
+     PASS  early-atu_port (98 s)
+     PASS  early-atu_slice (176 s)
+     PASS  LEVEL=atu_port,check-floorplan (7 s)
+     9 passed, 0 failed
 - As in release 1.0, the signed-off slack, power and IR drop rest on abstract
   and typical-only SRAM views and, at the top, on the partition's timing
   views.

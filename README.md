@@ -69,8 +69,10 @@ Open for release 1.1:
   applied in a separate checkout (run E5), the benches of both levels passed,
   while coverage, mutants and whole runs were not made with them
   ([runs/eco1.rst](runs/eco1.rst), section 5).
-- CI (`make ci`) took 1,923 s on the last landing, with the ECO benches
-  added: above its 20-minute aim.
+- CI is above its 20-minute aim. `.ci/run` in a clean clone of commit
+  `16ae499` with an empty HOME passed 9 of 9 steps in 1,643 s (27 min), of
+  which the benches of the ECO configurations took 208 s; the last landing's
+  CI took 1,923 s.
 - The top's bench takes about 30 to 34 s of its 40 s allowance on a loaded
   machine.
 - Partition mutant 103 survives the benches, as mutant 102 did in release
