@@ -59,6 +59,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# A speed grade runs the flow below in a source tree of its own.
+ifneq ($(GRADE),)
+include flow/grade.mk
+else
+
 # ----------------------------------------------------------------------------
 # Technology set-up
 # ----------------------------------------------------------------------------
@@ -119,14 +124,21 @@ sizes:
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# A level may take its pins from the floorplan of another build, as a speed
+# grade takes those of release 1.0 (PIN_DEF_atu_port, PIN_DEF_atu_slice).
+PIN_DEF := $(PIN_DEF_$(LEVEL))
+PIN_STEP = $(if $(and $(filter 2_floorplan,$1),$(PIN_DEF)),$(PIN_DEF) flow/pins.tcl)
+
 # $(call stage_rules,STAGE,INPUT[,RESULT]) makes RESULT.odb (STAGE.odb if no
 # RESULT is given) from INPUT by flow/STAGE.tcl.
 define stage_rules
-$(BUILD)/$(or $3,$1).sum: FORCE $(BUILD)/$2 $(TECH_FILES) $(BLOCK_VIEWS)
-	$$(call stamp,$$@,flow/$1.tcl flow/settings/$(LEVEL).tcl $$(FLOW_HELPERS) $(BUILD)/$2 $(SDCS) $(TECH_FILES) $(BLOCK_VIEWS),$(LEVEL))
+$(BUILD)/$(or $3,$1).sum: FORCE $(BUILD)/$2 $(TECH_FILES) $(BLOCK_VIEWS) $(call PIN_STEP,$1)
+	$$(call stamp,$$@,flow/$1.tcl flow/settings/$(LEVEL).tcl $$(FLOW_HELPERS) $(BUILD)/$2 $(SDCS) $(TECH_FILES) $(BLOCK_VIEWS) $(call PIN_STEP,$1),$(LEVEL))
 
 $(BUILD)/$(or $3,$1).odb: $(BUILD)/$(or $3,$1).sum
 	$$(call route,flow/$1.tcl,$(BUILD)/$(or $3,$1).log)
+	$(if $(call PIN_STEP,$1),$$(call route,flow/pins.tcl,$(BUILD)/$(or $3,$1).pins.log,PIN_DEF=$(PIN_DEF)))
+	$(if $(call PIN_STEP,$1),@tail -1 $(BUILD)/$(or $3,$1).pins.log)
 endef
 
 ifeq ($(ECO),)
@@ -495,11 +507,25 @@ $(addprefix clock-check-,$(LEVELS)): clock-check-%: $(TECH_FILES)
 	  grep -E '^(clock_tree:|  )' $$log || tail -5 $$log; \
 	done; exit $$status
 
+# The configurations whose clocks the constraints must have
+SIGNOFF_CONFIG_atu_port  ?= signoff/atu_port$(if $(ECO),_$(ECO)).toml
+SIGNOFF_CONFIG_atu_slice ?= signoff/atu_slice$(if $(ECO),_$(ECO)).toml
+
+# The clock periods of each level's constraints against its configuration,
+# so that a grade is never timed by another grade's constraints
+.PHONY: period-check
+period-check:
+	@$(foreach level,$(LEVELS),$(foreach mode,func shift,python3 checks/clock_period.py \
+	  --config $(SIGNOFF_CONFIG_$(level)) --sdc constraints/$(level).$(mode).sdc --mode $(mode) --clock clk &&)) true
+
 # Flat setup and hold in every scene, beside the level's sign-off figures
 FLAT_RESULTS := $(foreach level,$(LEVELS),$(foreach scene,func_ss func_ff shift_ss shift_ff,$(CHECKS)/$(level)/flat_$(scene).txt))
 
 $(FLAT_RESULTS): FORCE $(TECH_FILES)
 	@mkdir -p $(@D)
+	@scene=$(basename $(@F)); scene=$${scene#flat_}; level=$(notdir $(@D)); \
+	python3 checks/clock_period.py --config $(SIGNOFF_CONFIG_$(notdir $(@D))) --sdc constraints/$$level.$${scene%_*}.sdc \
+	  --mode $${scene%_*} --clock clk
 	@scene=$(basename $(@F)); scene=$${scene#flat_}; \
 	LEVEL=$(notdir $(@D)) MODE=$${scene%_*} CORNER=$${scene#*_} RESULT=$@ $(CHECK_ENV) $(STA) checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
 	  || { grep '^flat_timing:' $(@:.txt=.log) || tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
@@ -560,3 +586,5 @@ correlation-stage:
 	$(call route,checks/correlation.tcl,$(CHECKS)/$(LEVEL)/stage_$(STAGE).log,STAGE=$(STAGE) \
 	  RESULT=$(CHECKS)/$(LEVEL)/stage_$(STAGE).txt ENDPOINTS=$(CHECKS)/$(LEVEL)/endpoints.txt)
 	@grep '^correlation:' $(CHECKS)/$(LEVEL)/stage_$(STAGE).log
+
+endif
