@@ -20,7 +20,7 @@ set dbu [$block getDefUnits]
 # ---------------------------------------------------------------------------
 
 # Each pin of the PINS section: its layer, its shape about the origin and the
-# origin with its status. Every pin of the released floorplan has one shape
+# origin with its status (the database calls DEF's FIXED status FIRM). Every pin of the released floorplan has one shape
 # and orientation N, which the parse insists on.
 set channel [open $pin_def]
 set text [read $channel]
@@ -87,7 +87,7 @@ foreach bterm [$block getBTerms] {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-  $bpin setPlacementStatus $status
+  $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
   incr moved
 }
 if {$ports != [dict size $released]} {
