@@ -25,7 +25,8 @@ atu_slice  shift   ``constraints/atu_slice.shift.sdc``
 Every file is arranged in the same order: clocks, on-chip variation, mode,
 drivers and loads, the interfaces of each clock, the resets, and the clock
 domain crossings. Every exception carries its reason in a comment directly
-above it.
+above it. The 1.1 GHz grade has ``func`` files of its own, listed in section
+7.1.
 
 2 Clocks and modes
 ==================
@@ -283,3 +284,140 @@ Clock tree   50 ps     Routed wires and the final repairs
 Routing      30 ps     Coupling that only extraction shows
 ECO          0 ps      Nothing: the ECO works on the extracted, signed-off database
 ===========  ========  ===============================================================
+
+7 Speed grade 1.1 GHz
+=====================
+
+The 1.1 GHz grade has the function of release 1.1, release 1.0's RTL with
+ECO 1's patch, and is signed off with ``clk`` at 1.1 GHz in the same outlines
+and with the slice's same pins, so that the switch can place either grade in
+the same spot. Its constraints differ from sections 1 to 5 only where this
+section says so. Drivers and loads, on-chip variation, the uncertainties, the
+case analysis, every minimum delay, the reset bound and the technology set-up
+of section 6, its stage margins included, are those of release 1.0.
+
+7.1 Files and the grade's tree
+------------------------------
+
+Each level has a ``func`` file of the grade, listed below with the name under
+which the flow reads it. The ``shift`` files are the released ones, because
+the shift clocks are 10 ns in both grades.
+
+=========  ======  =========================================  ===================================
+Level      Mode    File                                       Read by the flow as
+=========  ======  =========================================  ===================================
+atu_port   func    ``constraints/1100/atu_port.func.sdc``     ``constraints/atu_port.func.sdc``
+atu_port   shift   ``constraints/atu_port.shift.sdc``         ``constraints/atu_port.shift.sdc``
+atu_slice  func    ``constraints/1100/atu_slice.func.sdc``    ``constraints/atu_slice.func.sdc``
+atu_slice  shift   ``constraints/atu_slice.shift.sdc``        ``constraints/atu_slice.shift.sdc``
+=========  ======  =========================================  ===================================
+
+The released stage scripts and checks read ``constraints/LEVEL.MODE.sdc`` and
+``flow/settings/LEVEL.tcl`` by level name, so a file beside them under another
+name would never be read, and a renamed level would no longer bind to the
+slice's instances. ``make GRADE=1100`` (``flow/grade.mk``) therefore assembles
+the grade's own source tree in ``build/1100``: the released sources, with ECO
+1's patches (``eco/eco1/*.patch``) applied and the grade's own files placed
+under the released names. ``constraints/1100/X`` becomes ``constraints/X``,
+``flow/settings/1100/X`` becomes ``flow/settings/X``, and
+``flow/1100/pins.tcl`` becomes ``flow/pins.tcl``. The released Makefile and
+stage scripts run in the tree with the tree's build folder,
+``build/1100/build``.
+
+The grade's settings hold release 1.0's die at the top, 559.116 x 279.450 um,
+and the floorplan of each level takes every pin of release 1.0's floorplan of
+that level, which make rebuilds first (``flow/1100/pins.tcl``, run after the
+released floorplan script). The partitions keep their row. The wires between
+the partitions' pins and the die's edges are therefore those of release 1.0,
+which section 7.4 relies on.
+
+The ``clk`` period of each level's constraints must be the one that the
+level's sign-off configuration gives for the mode, ``signoff/atu_port_1100.toml``
+and ``signoff/atu_slice_1100.toml`` for the grade. ``make period-check``
+(``checks/clock_period.py``) compares them, and the flat timing check runs the
+same comparison first and fails on a mismatch, so that no grade is timed by
+the other grade's constraints. Given the released 1.0 GHz file of the top and
+the grade's top configuration, it reports ``clk is 1000 ps in
+constraints/atu_slice.func.sdc, but 909 ps in func of
+signoff/atu_slice_1100.toml`` and fails.
+
+7.2 Clocks
+----------
+
+The periods of the grade are listed below. Only ``clk`` in ``func`` changes:
+909 ps is the period of 1.1 GHz, 909.09 ps, rounded down to the ps. The setup
+uncertainty stays 30 ps and the hold uncertainty 8 ps on every clock.
+
+==========  ===========  ============
+Clock       func         shift
+==========  ===========  ============
+clk         909 ps       10000 ps
+ring_clk    10000 ps     10000 ps
+==========  ===========  ============
+
+7.3 Top budgets
+---------------
+
+The top's budgets of section 4.2 hold unchanged in the grade: 450 ps on the
+host side, 550 ps on the crossbar, 4000 ps on the ring, and for the scan
+chains 450 ps (chains 0 to 6) and 4000 ps (chain 7) in ``func``. They are
+absolute delays outside the slice, the switch's wires and logic up to and
+from its registers, and those wires do not shorten with the grade, since the
+switch places either grade in the same spot. The whole cut of 91 ps in the
+cycle therefore falls inside the slice. A host input leaves 909 - 450 - 30 =
+429 ps inside the slice, against 520 ps at 1.0 GHz, and a crossbar port 329 ps,
+against 420 ps.
+
+7.4 Partition budgets
+---------------------
+
+As in section 4.3, each budget of the partition is the top's own budget plus
+the delay that the top adds outside the partition's pins. That delay is the
+port buffers, repeaters and wire between those pins and the die's edge, and it
+does not depend on the period. The grade keeps release 1.0's die, partition
+row and pins (section 7.1), so the host and crossbar budgets come out as at
+1.0 GHz, and the grade takes its 91 ps from the time left inside the
+partition: the period less the budget and the 30 ps setup uncertainty. The
+filter channels are registered at both ends and split the cycle itself, so
+their budget shrinks with it. The budgets of the grade, derived again at
+909 ps, are listed below, with the time that each leaves inside the partition.
+
+=======================  ===========  ========  ==========================================================
+Ports                    Budget       Inside    Derivation
+=======================  ===========  ========  ==========================================================
+``req_*``, ``cpl_*``,    500 ps       379 ps    The top adds a port buffer and a few um of wire from the
+``bisnp_*``,                                    north edge, about 30 ps, to its 450 ps: 480 ps, rounded up
+``birsp_*``                                     to 500 ps as at 1.0 GHz. 909 - 500 - 30 leaves 379 ps
+                                                inside the partition, against 470 ps at 1.0 GHz.
+``xbar_*``               700 ps       179 ps    The top adds about 130 ps over the 200 um from the
+                                                partition's south pins to the south edge of the die:
+                                                about 70 ps of wire with two repeaters, 50 ps for the port
+                                                buffer and the repeaters, and the derates 5% of that. The
+                                                550 ps of the top and 130 ps give 680 ps, rounded up to
+                                                700 ps as at 1.0 GHz. 909 - 700 - 30 leaves 179 ps,
+                                                against 270 ps at 1.0 GHz.
+``sf_*``                 454 ps       425 ps    Both ends of every filter channel are registered, so each
+                                                side keeps half of the 909 ps cycle, rounded down to
+                                                454 ps so that the two sides never add up to more than
+                                                the cycle. The top's side, up to 250 um of wire from
+                                                partition 0 or 3 to the lanes, the lane's input logic,
+                                                setup and uncertainty, now fits in 454 ps in place of
+                                                500 ps, which the top's timing checks.
+``ring_in_*``,           4500 ps      5470 ps   Unchanged: ``ring_clk`` is 10 ns in both grades, and the
+``ring_out_*``                                  top's 4000 ps and its longest ring wire are the same.
+=======================  ===========  ========  ==========================================================
+
+The scan ports of the partition take, in ``func``, half the cycle on chains 0
+to 6, 454 ps in place of 500 ps, like the filter channels, and 4500 ps on
+chain 7 as before. The ``shift`` budgets of section 4.5 are unchanged. Every
+minimum delay is unchanged, the host inputs' -45 ps included, since it comes
+from the top's clock arrivals (section 4.4) and not from the period.
+
+7.5 Crossings
+-------------
+
+The maximum delay that bounds every path between ``clk`` and ``ring_clk``
+stays one functional core cycle, which is now 909 ps in place of 1000 ps, in
+both directions at both levels in ``func``. The ``shift`` files are the
+released ones and keep 1000 ps. The reset bound of 5000 ps, set by
+``ring_clk``, is unchanged.

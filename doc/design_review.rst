@@ -17,9 +17,11 @@ interface specification and found R2-1 to R2-6. A third review worked through
 the change of the shared buffer to 15 entries with an aging limit of 32
 cycles, and the shorter snoop relay, and found R3-1 to R3-5. A fourth review
 worked through ECO 1, the decoder lock of release 1.1, and counted cones in
-the synthesized netlist of release 1.0. It found ECO1-1 to ECO1-4. Each finding is listed below
-with its failing case, its severity, the fix and the test or run that covers
-it.
+the synthesized netlist of release 1.0. It found ECO1-1 to ECO1-4. A fifth
+review worked through the 1.1 GHz speed grade of release 1.2 against the
+released constraints, sign-off configurations, limits, Makefile, and flow and
+check scripts, and found SG-1 to SG-5. Each finding is listed below with its
+failing case, its severity, the fix and the test or run that covers it.
 
 Runs named without a prefix belong to the top-level testbench, and partition
 runs to the partition testbench. ``filter_messages`` and ``filter_lane`` are
@@ -337,3 +339,81 @@ until its run passes, and the status column records the result.
      - partition run ``lock``: a lock write cut by a ring reset, then a read
        of offset 4 and a retry
      - passed
+   * - SG-1 Grade files unread
+     - Synthesis, every stage script and the flat checks read
+       ``constraints/LEVEL.MODE.sdc`` and ``flow/settings/LEVEL.tcl`` by
+       level name, and the checks name the released build folders. The
+       grade's files under other names are never read: the grade is repaired
+       against 1.0 GHz, and a flat path at -20 ps at 0.909 ns reads +71 ps and
+       passes. A renamed level no longer binds the partition's cell to the
+       slice's instances.
+     - high
+     - ``make GRADE=1100`` (``flow/grade.mk``) assembles the grade's own
+       source tree in ``build/1100``: the released sources, ECO 1's patches,
+       and the grade's constraints, settings and pin script under the
+       released names. The released Makefile and stage scripts and the own
+       checks run there, with the build folder ``build/1100/build``.
+       ``make period-check`` and the flat timing check fail when a level's
+       ``clk`` period differs from its sign-off configuration's
+       (*salekhard-atu constraints*, section 7.1).
+     - ``make period-check`` and the flat timing check given the released
+       1.0 GHz constraints with the grade's configurations; the grade's whole
+       runs of both levels reporting ``period_ns`` 0.909
+     - open
+   * - SG-2 No frozen start
+     - The top's ``[frozen]`` table compares with release 1.0's top, which a
+       clean checkout that builds only the grade never makes, so the check
+       cannot run and the top's whole run fails. ``make signoff`` is also
+       release 1.1's documented command.
+     - high
+     - ``signoff/atu_slice_1100.toml`` keeps ports, pins, pin order and
+       outline against ``build/atu_slice/2_floorplan.def``, release 1.0's top
+       floorplan, which the release 1.2 run rebuilds as the frozen start.
+       Release 1.1 moves to ``make signoff-1.1``, beside
+       ``make signoff-1.0``.
+     - release 1.2's ``make signoff`` from a clean checkout, with the top's
+       frozen check passing
+     - open
+   * - SG-3 Moved slice pins
+     - Each host and crossbar port of the slice sits over or under its
+       partition pin (1,184 north and 520 south pins). Moving ``xbar_ready``
+       in the partition moves ``xbar0_ready`` to ``xbar3_ready``, and the
+       top's frozen pins and pin order fail.
+     - medium
+     - The floorplans of both levels take every pin from release 1.0's
+       floorplan of the same level, which make rebuilds first
+       (``flow/1100/pins.tcl``, after the released floorplan script), so no
+       partition pin and no slice pin moves.
+     - the top's ``[frozen]`` ports, pins and pin order against release
+       1.0's top floorplan, in the top's whole run
+     - open
+   * - SG-4 Area in fixed outlines
+     - The partition routes at 54.3% of a fixed outline, and the top's own
+       logic, 43,651 cells at 1.0 GHz, already exceeds the ceiling set from
+       its first estimate. Synthesis 91 ps tighter, sizing and a constraint
+       on a cone can push the partition out of its utilization window and the
+       top over its ceiling, and neither outline can grow.
+     - medium
+     - The top's ceiling is twice its measured own logic, 88,000 cells. After
+       the first synthesis and placement at 0.909 ns, and before any routing,
+       each level passes a go/no-go: logic cells under the ceiling,
+       utilization inside the floorplan check's window, and placed setup
+       slack at SS within 5% of the period (-45 ps). A level that fails goes
+       to an RTL patch (SG-5), not to routing.
+     - the first synthesis and placement record of each level of the grade,
+       with those three figures
+     - open
+   * - SG-5 RTL timing patch
+     - Sign-off's equivalence compares the grade's netlist with the grade's
+       own RTL only. A patch that encodes both candidate words ahead of the
+       lane-3 drop decision, with a wrong select when a drop meets a repair
+       write, passes a bench that never hits that case and ships as a drop-in
+       that behaves differently.
+     - medium
+     - Any RTL patch of the grade (``eco/1100/*.patch``, applied after ECO
+       1's) is proved equal to release 1.1's patched RTL by the equivalence
+       tool: register for register where it keeps the registers, and
+       otherwise sequentially from reset over the ports.
+     - that proof, run by make on every patch of the grade, seen to fail on a
+       planted wrong select
+     - open
