@@ -297,25 +297,39 @@ model:
 	@echo "model: model/murphi/model.mk is missing"; exit 1
 endif
 
-# What CI runs, one step after another; a step that fails does not stop the
-# others, and the last line counts them.
-CI_STEPS := bench-atu_port bench-atu_slice bench-eco1-atu_port bench-eco1-atu_slice \
-            LEVEL=atu_port,place-check LEVEL=atu_port,equiv-place \
-            early-atu_port early-atu_slice LEVEL=atu_port,check-floorplan
+# What CI runs: the benches on most of the machine and, beside them, the
+# 1.1 GHz grade's partition through placement with its checks, its
+# equivalence and the early sign-off of both grade levels. Within a lane the
+# steps run one after another; a step that fails does not stop the others,
+# and the last line counts them.
+CI_BENCH_STEPS  := bench-atu_port bench-atu_slice bench-eco1-atu_port bench-eco1-atu_slice GRADE=1100,design
+CI_LAYOUT_STEPS := GRADE=1100,LEVEL=atu_port,place-check GRADE=1100,LEVEL=atu_port,equiv-place \
+                   GRADE=1100,early-atu_port GRADE=1100,early-atu_slice GRADE=1100,LEVEL=atu_port,check-floorplan
 
-ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# $(call ci_lane,STEPS,ENV,RESULT) runs the steps with the variables ENV and
+# writes a line for each step to RESULT.
+define ci_lane
+	for step in $1; do \
 	  words=$${step//,/ }; log=build/ci/$${step//[=,]/_}.log; \
 	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$words > $$log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step ($$((SECONDS - start)) s)"; \
+	  if $(MAKE) --no-print-directory $$words $2 > $$log 2>&1; then \
+	    echo "PASS  $$step ($$((SECONDS - start)) s)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step ($$((SECONDS - start)) s), last lines of $$log:"; tail -15 $$log | sed 's/^/      /'; \
+	    echo "FAIL  $$step ($$((SECONDS - start)) s), last lines of $$log:"; tail -15 $$log | sed 's/^/      /'; \
 	  fi; \
-	done; \
+	done > $3
+endef
+
+ci:
+	@mkdir -p build/ci; rm -f build/ci/lane_bench.txt build/ci/lane_layout.txt; \
+	{ $(call ci_lane,$(CI_BENCH_STEPS),BENCH_CPUS=0-10 BENCH_JOBS=11,build/ci/lane_bench.txt); } & \
+	{ $(call ci_lane,$(CI_LAYOUT_STEPS),CPUS=11-14 THREADS=4,build/ci/lane_layout.txt); } & \
+	wait; \
+	cat build/ci/lane_bench.txt build/ci/lane_layout.txt; \
+	passed=$$(grep -c '^PASS' build/ci/lane_bench.txt build/ci/lane_layout.txt | awk -F: '{n += $$2} END {print n + 0}'); \
+	failed=$$(grep -c '^FAIL' build/ci/lane_bench.txt build/ci/lane_layout.txt | awk -F: '{n += $$2} END {print n + 0}'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -349,9 +363,10 @@ signoff-full:
 	$(SIGNOFF_PIN) signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT)_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Every step runs; the target fails at the end if any step failed.
-# make signoff builds release 1.1: the released layouts, ECO 1 on them, the
-# whole runs of both ECO configurations, the own checks on the ECO layouts
-# and the hand-off views. make signoff-1.0 signs off release 1.0 alone.
+# make signoff-1.1 builds release 1.1: the released layouts, ECO 1 on them,
+# the whole runs of both ECO configurations, the own checks on the ECO
+# layouts and the hand-off views. make signoff-1.0 signs off release 1.0
+# alone.
 SIGNOFF_STEPS_1.0 := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
                      clock-check flat-timing scan-shift four-state correlation \
                      LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan handoff
@@ -376,8 +391,20 @@ define signoff_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff-1.0
+# make signoff builds release 1.2, the 1.1 GHz grade, from RTL: both levels
+# to GDS with release 1.0's pins and top floorplan beside them, both whole
+# runs, the own checks on the grade's layouts and the grade's hand-off.
+SIGNOFF_STEPS_1.2 := GRADE=1100,LEVEL=atu_port,views GRADE=1100,LEVEL=atu_slice,gds \
+                     GRADE=1100,LEVEL=atu_port,signoff-full GRADE=1100,LEVEL=atu_slice,signoff-full \
+                     GRADE=1100,clock-check GRADE=1100,flat-timing GRADE=1100,scan-shift GRADE=1100,four-state \
+                     GRADE=1100,correlation GRADE=1100,LEVEL=atu_port,check-floorplan \
+                     GRADE=1100,LEVEL=atu_slice,check-floorplan GRADE=1100,handoff
+
+.PHONY: signoff-1.0 signoff-1.1
 signoff:
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.2))
+
+signoff-1.1:
 	$(call signoff_steps,$(SIGNOFF_STEPS_1.1))
 
 signoff-1.0:

@@ -74,7 +74,7 @@ GRADE_LAYOUT_GOALS := all floorplan pdn place cts route finish gds views picture
 # The released top is synthesized with the released partition's slow view,
 # which must exist before its make starts.
 PINS_NEEDED := $(filter $(GRADE_LAYOUT_GOALS),$(or $(MAKECMDGOALS),all))
-TOP_PINS_NEEDED := $(filter atu_slice,$(LEVEL))$(filter all early early-atu_slice handoff,$(MAKECMDGOALS))
+TOP_PINS_NEEDED := $(if $(filter early-atu_slice,$(MAKECMDGOALS)),,$(filter atu_slice,$(LEVEL)))$(filter all handoff,$(MAKECMDGOALS))
 
 .PHONY: released-pins
 released-pins:
@@ -95,11 +95,34 @@ signoff-quick signoff-full: $(GRADE_TREE)/.done released-pins
 	  $(if $(filter signoff-quick,$@),--only $(SIGNOFF_QUICK) --out $(SIGNOFF_OUT)_quick,--out $(SIGNOFF_OUT)_full $(SIGNOFF_FLAGS)) \
 	  -j $(SIGNOFF_JOBS)
 
+# The grade's sources and configurations. Its RTL and bench are those of the
+# ECO configurations, whose bench CI runs.
+.PHONY: design
+design: $(GRADE_TREE)/.done
+	$(foreach level,atu_port atu_slice,taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(level)_$(GRADE).toml \
+	  --only lock,design --out build/ci/design/$(level)_$(GRADE) -j $(SIGNOFF_JOBS) &&) true
+
+# Early sign-off: the partition on its placed layout, the top on its netlist
+# with the partition's views, so that paths through it count.
+.PHONY: early early-atu_port early-atu_slice
+early: early-atu_port early-atu_slice
+
+early-atu_port: $(GRADE_TREE)/.done released-pins
+	$(GRADE_IN_TREE) LEVEL=atu_port place
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/atu_port_$(GRADE).toml --early $(GRADE_BUILD)/atu_port/4_place.def \
+	  --out build/ci/early/atu_port_$(GRADE) -j $(SIGNOFF_JOBS)
+
+early-atu_slice: $(GRADE_TREE)/.done released-pins
+	$(GRADE_IN_TREE) LEVEL=atu_port views
+	$(GRADE_IN_TREE) LEVEL=atu_slice synth
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/atu_slice_$(GRADE).toml --early $(GRADE_BUILD)/atu_slice/1_synth.v \
+	  --out build/ci/early/atu_slice_$(GRADE) -j $(SIGNOFF_JOBS)
+
 # ----------------------------------------------------------------------------
 # Every other goal runs in the tree
 # ----------------------------------------------------------------------------
 
-GRADE_GOALS := $(filter-out all signoff-quick signoff-full frozen-start,$(MAKECMDGOALS))
+GRADE_GOALS := $(filter-out all signoff-quick signoff-full frozen-start design early early-atu_port early-atu_slice,$(MAKECMDGOALS))
 
 # Both levels to GDS, the partition's views and the top's picture
 .PHONY: all
