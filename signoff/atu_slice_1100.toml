@@ -167,3 +167,17 @@ workload = "test=workload +ring_at_speed +period_ns=0.909"
 start  = "build/atu_slice/2_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.1 GHz grade drops into the place of release 1.0; only the slice's outline and pins are held"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The flat timing check first holds each level's constraints to the clock
+# periods of its configuration, so the released 1.0 GHz constraints given to
+# the grade must fail it. The Makefile pins its tools to CPUS, so the command
+# hands it the cores that sign-off itself was given.
+[[fault]]
+name    = "released_constraints_in_grade"
+build   = "cp constraints/atu_slice.func.sdc constraints/1100/atu_slice.func.sdc"
+command = 'make GRADE=1100 period-check CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "flat_timing: FAIL clk is 1000 ps in constraints/atu_slice.func.sdc, but 909 ps"
