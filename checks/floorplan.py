@@ -421,8 +421,9 @@ def check_scan(report, design, masters, settings):
             net = net_of.get((cell, "CLK" if "CLK" in pins else "A"))
         return None
 
-    # Repair may leave buffers and inverter pairs in a scan link, so links
-    # are followed through both and must keep their polarity.
+    # Repair may leave buffers and inverter pairs in a scan link, clock
+    # inverters among them, so links are followed through all of these and
+    # must keep their polarity.
     def next_flops(net):
         found, queue, seen = [], [(net, 0)], {}
         while queue:
@@ -436,7 +437,7 @@ def check_scan(report, design, masters, settings):
                     found.append((inst, parity))
                 elif master.startswith(("BUF", "HB")) and pin == "A":
                     queue.append((net_of.get((inst, "Y")), parity))
-                elif master.startswith("INV") and pin == "A":
+                elif master.startswith(("INV", "CKINV")) and pin == "A":
                     queue.append((net_of.get((inst, "Y")), 1 - parity))
         return found, seen
 
