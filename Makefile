@@ -525,12 +525,14 @@ CELL_MODELS := $(foreach flavour,R L SL,$(CHECKS)/cells/asap7_$(flavour).v)
 SIGNOFF_REPORT_atu_port  ?= build/signoff_port$(if $(ECO),_$(ECO))_full/report.json
 SIGNOFF_REPORT_atu_slice ?= build/signoff_slice$(if $(ECO),_$(ECO))_full/report.json
 
-# Flat insertion delay, skew and clock slew, one timer session a scene
+# Flat insertion delay, skew and clock slew, one timer session a scene. The
+# constraints may hold values by corner, which they read as sign-off names it.
 $(addprefix clock-check-,$(LEVELS)): clock-check-%: $(TECH_FILES)
 	@mkdir -p $(CHECKS)/$*
 	@status=0; for scene in $(SCENES); do \
 	  mode=$${scene%,*}; corner=$${scene#*,}; log=$(CHECKS)/$*/clock_tree_$${mode}_$${corner}.log; \
-	  LEVEL=$* MODE=$$mode CORNER=$$corner $(CHECK_ENV) $(STA) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  LEVEL=$* MODE=$$mode CORNER=$$corner SIGNOFF_CORNER=$$(echo $$corner | tr a-z A-Z) \
+	    $(CHECK_ENV) $(STA) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(clock_tree:|  )' $$log || tail -5 $$log; \
 	done; exit $$status
 
@@ -545,6 +547,18 @@ period-check:
 	@$(foreach level,$(LEVELS),$(foreach mode,func shift,python3 checks/clock_period.py \
 	  --config $(SIGNOFF_CONFIG_$(level)) --sdc constraints/$(level).$(mode).sdc --mode $(mode) --clock clk &&)) true
 
+# Arrivals at the partition's pins in the flat top at SS and FF, from which
+# the partition's port budgets are split
+.PHONY: boundary-arrivals
+boundary-arrivals: $(TECH_FILES)
+	@mkdir -p $(CHECKS)/atu_slice
+	@for corner in ss ff; do \
+	  log=$(CHECKS)/atu_slice/boundary_arrivals_$$corner.log; \
+	  LEVEL=atu_slice MODE=func CORNER=$$corner $(CHECK_ENV) $(STA) checks/boundary_arrivals.tcl > $$log 2>&1 \
+	    || { grep '^boundary_arrivals: FAIL' $$log || tail -5 $$log; exit 1; }; \
+	  grep '^boundary_arrivals: [a-z]* \(summary\|reference\)' $$log; \
+	done
+
 # Flat setup and hold in every scene, beside the level's sign-off figures
 FLAT_RESULTS := $(foreach level,$(LEVELS),$(foreach scene,func_ss func_ff shift_ss shift_ff,$(CHECKS)/$(level)/flat_$(scene).txt))
 
@@ -554,7 +568,8 @@ $(FLAT_RESULTS): FORCE $(TECH_FILES)
 	python3 checks/clock_period.py --config $(SIGNOFF_CONFIG_$(notdir $(@D))) --sdc constraints/$$level.$${scene%_*}.sdc \
 	  --mode $${scene%_*} --clock clk
 	@scene=$(basename $(@F)); scene=$${scene#flat_}; \
-	LEVEL=$(notdir $(@D)) MODE=$${scene%_*} CORNER=$${scene#*_} RESULT=$@ $(CHECK_ENV) $(STA) checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
+	LEVEL=$(notdir $(@D)) MODE=$${scene%_*} CORNER=$${scene#*_} SIGNOFF_CORNER=$$(echo $${scene#*_} | tr a-z A-Z) \
+	  RESULT=$@ $(CHECK_ENV) $(STA) checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
 	  || { grep '^flat_timing:' $(@:.txt=.log) || tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 	@grep '^flat_timing: [a-z]* [a-z]* setup' $(@:.txt=.log)
 

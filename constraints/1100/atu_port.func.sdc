@@ -49,22 +49,38 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# Least input delays by corner, from the earliest arrivals at the partition
+# pins of the routed slice at 0.909 ns, less 10 ps for the next top layout
+# (salekhard-atu constraints, section 7.4). Sign-off times each corner in a
+# session of its own and names it in SIGNOFF_CORNER. The flow times both
+# corners in one session, where hold binds at FF, so it takes FF's values.
+set corner FF
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set corner $::env(SIGNOFF_CORNER)
+}
+set least_input [dict get {
+  SS {host -35 xbar 25 filter 50}
+  TT {host -35 xbar 5  filter 15}
+  FF {host -30 xbar 5  filter 15}
+} $corner]
+
 # Host side, north edge. The host inputs come straight from the top's ports,
 # which count from the top's registers, and the top clocks this level's
-# registers 25 to 45 ps after those. So an input may arrive 45 ps before the
-# mean clock arrival here, and hold is padded inside the partition.
+# registers up to 15 ps after those, so an input may arrive before the mean
+# clock arrival here.
 set host_in  [get_ports {req_valid req_hdr[*] cpl_ready bisnp_ready birsp_valid birsp_msg[*]}]
 set host_out [get_ports {req_ready cpl_valid cpl_hdr[*] bisnp_valid bisnp_msg[*] birsp_ready}]
 set_input_delay  {*}$core -max 500 $host_in
-set_input_delay  {*}$core -min -45 $host_in
+set_input_delay  {*}$core -min [dict get $least_input host] $host_in
 set_output_delay {*}$core -max 500 $host_out
 set_output_delay {*}$core -min 0   $host_out
 
-# Crossbar, south edge
+# Crossbar, south edge. The top's routed bus brings xbar_ready in by 682 ps
+# at SS, so the partition takes 690 ps of the bus budget.
 set xbar_in  [get_ports xbar_ready]
 set xbar_out [get_ports {xbar_valid xbar_hdr[*]}]
-set_input_delay  {*}$core -max 700 $xbar_in
-set_input_delay  {*}$core -min 0   $xbar_in
+set_input_delay  {*}$core -max 690 $xbar_in
+set_input_delay  {*}$core -min [dict get $least_input xbar] $xbar_in
 set_output_delay {*}$core -max 700 $xbar_out
 set_output_delay {*}$core -min 0   $xbar_out
 
@@ -73,7 +89,7 @@ set_output_delay {*}$core -min 0   $xbar_out
 set filter_in  [get_ports {sf_req_ready sf_gnt_valid[*] sf_gnt_tag[*] sf_gnt_retry[*] sf_snp_valid sf_snp_msg[*]}]
 set filter_out [get_ports {sf_req_valid sf_req_msg[*] sf_snp_ready sf_rsp_valid sf_rsp_msg[*]}]
 set_input_delay  {*}$core -max 454 $filter_in
-set_input_delay  {*}$core -min 0   $filter_in
+set_input_delay  {*}$core -min [dict get $least_input filter] $filter_in
 set_output_delay {*}$core -max 454 $filter_out
 set_output_delay {*}$core -min 0   $filter_out
 
