@@ -375,43 +375,95 @@ As in section 4.3, each budget of the partition is the top's own budget plus
 the delay that the top adds outside the partition's pins. That delay is the
 port buffers, repeaters and wire between those pins and the die's edge, and it
 does not depend on the period. The grade keeps release 1.0's die, partition
-row and pins (section 7.1), so the host and crossbar budgets come out as at
-1.0 GHz, and the grade takes its 91 ps from the time left inside the
+row and pins (section 7.1), so the host and crossbar output budgets come out
+as at 1.0 GHz, and the grade takes its 91 ps from the time left inside the
 partition: the period less the budget and the 30 ps setup uncertainty. The
 filter channels are registered at both ends and split the cycle itself, so
 their budget shrinks with it. The budgets of the grade, derived again at
 909 ps, are listed below, with the time that each leaves inside the partition.
 
-=======================  ===========  ========  ==========================================================
-Ports                    Budget       Inside    Derivation
-=======================  ===========  ========  ==========================================================
-``req_*``, ``cpl_*``,    500 ps       379 ps    The top adds a port buffer and a few um of wire from the
-``bisnp_*``,                                    north edge, about 30 ps, to its 450 ps: 480 ps, rounded up
-``birsp_*``                                     to 500 ps as at 1.0 GHz. 909 - 500 - 30 leaves 379 ps
-                                                inside the partition, against 470 ps at 1.0 GHz.
-``xbar_*``               700 ps       179 ps    The top adds about 130 ps over the 200 um from the
-                                                partition's south pins to the south edge of the die:
-                                                about 70 ps of wire with two repeaters, 50 ps for the port
-                                                buffer and the repeaters, and the derates 5% of that. The
-                                                550 ps of the top and 130 ps give 680 ps, rounded up to
-                                                700 ps as at 1.0 GHz. 909 - 700 - 30 leaves 179 ps,
-                                                against 270 ps at 1.0 GHz.
-``sf_*``                 454 ps       425 ps    Both ends of every filter channel are registered, so each
-                                                side keeps half of the 909 ps cycle, rounded down to
-                                                454 ps so that the two sides never add up to more than
-                                                the cycle. The top's side, up to 250 um of wire from
-                                                partition 0 or 3 to the lanes, the lane's input logic,
-                                                setup and uncertainty, now fits in 454 ps in place of
-                                                500 ps, which the top's timing checks.
-``ring_in_*``,           4500 ps      5470 ps   Unchanged: ``ring_clk`` is 10 ns in both grades, and the
-``ring_out_*``                                  top's 4000 ps and its longest ring wire are the same.
-=======================  ===========  ========  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Ports
+     - Budget
+     - Inside
+     - Derivation
+   * - ``req_*``, ``cpl_*``, ``bisnp_*``, ``birsp_*``
+     - 500 ps
+     - 379 ps
+     - The top adds a port buffer and a few um of wire from the north edge,
+       about 30 ps, to its 450 ps: 480 ps, rounded up to 500 ps as at
+       1.0 GHz. 909 - 500 - 30 leaves 379 ps inside, against 470 ps.
+   * - ``xbar_valid``, ``xbar_hdr``
+     - 700 ps
+     - 179 ps
+     - The top adds about 130 ps over the 200 um from the partition's south
+       pins to the south edge of the die: wire with two repeaters, the port
+       buffer, and the derates. 550 ps and 130 ps give 680 ps, rounded up to
+       700 ps as at 1.0 GHz. 179 ps are left, against 270 ps.
+   * - ``xbar_ready``
+     - 690 ps
+     - 189 ps
+     - The grade's first routed top brought ``xbar_ready`` to the four
+       partition pins by 656 to 682 ps after each partition's mean clock
+       arrival at SS (``make boundary-arrivals``). Its share of the bus
+       budget is therefore split again at 690 ps, which leaves the
+       partition 10 ps more than the rounded 700 ps.
+   * - ``sf_*``
+     - 454 ps
+     - 425 ps
+     - Both ends of every filter channel are registered, so each side keeps
+       half of the 909 ps cycle, rounded down so that the two sides never add
+       up to more than the cycle. The top's side, up to 250 um of wire from
+       partition 0 or 3 to the lanes, is held by the top's own timing.
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4500 ps
+     - 5470 ps
+     - Unchanged: ``ring_clk`` is 10 ns in both grades, and the top's
+       4000 ps and its longest ring wire are the same.
 
 The scan ports of the partition take, in ``func``, half the cycle on chains 0
 to 6, 454 ps in place of 500 ps, like the filter channels, and 4500 ps on
-chain 7 as before. The ``shift`` budgets of section 4.5 are unchanged. Every
-minimum delay is unchanged, the host inputs' -45 ps included, since it comes
-from the top's clock arrivals (section 4.4) and not from the period.
+chain 7 as before. The ``shift`` budgets of section 4.5 are unchanged.
+
+The least input delays are taken for each corner from the flat clock
+arrivals of the grade's first routed slice, in place of the -45 ps and 0 ps
+that release 1.0 takes at every corner. ``make boundary-arrivals`` times both
+levels flat (``checks/boundary_arrivals.tcl``) and gives, for each partition
+copy, the earliest arrival at its input pins after the copy's own mean clock
+arrival. The top clocks the partitions' registers 1 to 14 ps after its own
+at SS and 2 to 9 ps after at FF, not the 25 to 45 ps that section 4.4
+assumed, and the crossbar and filter inputs cross wires and buffers of the
+top before they reach the partition. Each value below lies at least 9 ps below the
+earliest arrival over the four copies, on a multiple of 5 ps, so that the
+next layout of the top keeps it.
+
+=======================  =============  =========  =========  =========
+Inputs                   Earliest SS    SS, TT     Earliest   FF
+                                                   FF
+=======================  =============  =========  =========  =========
+Host inputs              -25.8 ps       -35 ps     -18.7 ps   -30 ps
+``xbar_ready``           +39.0 ps       +25 ps     +18.7 ps   +5 ps
+Filter inputs            +60.1 ps       +50 ps     +26.3 ps   +15 ps
+=======================  =============  =========  =========  =========
+
+TT takes SS's host value and FF's crossbar and filter values, the earlier of
+the two in each case. Sign-off times each corner in a session of its own and
+names it in ``SIGNOFF_CORNER``, which the constraints read. The flow times both
+corners in one session, where hold binds at FF, so it takes FF's values. On
+the released layouts the same measure gave -32.0 ps for the host inputs at SS
+and -22.7 ps at FF, so the released -45 ps cost hold buffers that no top
+needed, 190 ps of them on the path from ``birsp_valid`` to ``sf_rsp_msg``.
+
+Linked flat, the top's constraints take their mean clock arrival over the
+partitions' registers too, so the reference pin of the top's budgets lands
+in a partition copy. On the grade's layouts it lies within 2 ps of the top's
+own mean at SS and FF, and the measure moves the top's port figures onto a
+top register at the top's mean. The flat timing check does not, so its
+figures on top ports carry that offset (on release 1.0's layouts up to 12 ps
+at FF).
 
 7.5 Crossings
 -------------

@@ -49,9 +49,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Least input delays by corner, from the earliest arrivals at the partition
-# pins of the routed slice at 0.909 ns, less 10 ps for the next top layout
-# (salekhard-atu constraints, section 7.4). Sign-off times each corner in a
+# Least input delays by corner, at least 9 ps below the earliest arrivals at
+# the partition pins of the routed slice at 0.909 ns, so that the next top
+# layout keeps them (salekhard-atu constraints, section 7.4). Sign-off times each corner in a
 # session of its own and names it in SIGNOFF_CORNER. The flow times both
 # corners in one session, where hold binds at FF, so it takes FF's values.
 set corner FF
