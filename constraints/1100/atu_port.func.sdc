@@ -54,15 +54,17 @@ set core [at_mean_arrival clk]
 # layout keeps them (salekhard-atu constraints, section 7.4). Sign-off times each corner in a
 # session of its own and names it in SIGNOFF_CORNER. The flow times both
 # corners in one session, where hold binds at FF, so it takes FF's values.
-set corner FF
+# The flow's scripts keep their own corner in a variable, so these names
+# stay apart from it.
+set least_input_corner FF
 if {[info exists ::env(SIGNOFF_CORNER)]} {
-  set corner $::env(SIGNOFF_CORNER)
+  set least_input_corner $::env(SIGNOFF_CORNER)
 }
 set least_input [dict get {
   SS {host -35 xbar 25 filter 50}
   TT {host -35 xbar 5  filter 15}
   FF {host -30 xbar 5  filter 15}
-} $corner]
+} $least_input_corner]
 
 # Host side, north edge. The host inputs come straight from the top's ports,
 # which count from the top's registers, and the top clocks this level's

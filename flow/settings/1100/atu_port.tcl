@@ -132,7 +132,10 @@ set util_routed      {52 56}
 set sram_masters           {fakeram_256x64}
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew         40
+# At 40 ps the tree clocked the output queue, which takes xbar_ready, 32 ps
+# before the mean arrival that the port budgets count from, the worst input
+# paths of the grade. The grade bounds the skew at 20 ps.
+set clock_max_skew         20
 set clock_cluster_size     30
 set clock_cluster_diameter 20
 
