@@ -170,7 +170,11 @@ set clock_branch_buffer    BUFx12f_ASAP7_75t_SL
 set clock_pad_buffer       BUFx4_ASAP7_75t_SL
 set clock_spacing          80.0
 set clock_trunk_layers     M6-M7
-set clock_branch_match     10
+# A pad buffer adds about 20 ps. At a match of 10 ps the filter branch took
+# a third one and ended 9 ps after partition 0's registers, and host inputs
+# into the partitions, which count from the top's registers, missed by 3.6 ps.
+# At 15 ps the filter ends within 15 ps before the latest partition.
+set clock_branch_match     15
 set clock_pad_rounds       20
 set block_insertion        {ss build/atu_port/atu_port_ss.insertion ff build/atu_port/atu_port_ff.insertion}
 
