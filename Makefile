@@ -326,8 +326,8 @@ ci:
 	{ $(call ci_lane,$(CI_LAYOUT_STEPS),CPUS=11-14 THREADS=4,build/ci/lane_layout.txt); } & \
 	wait; \
 	cat build/ci/lane_bench.txt build/ci/lane_layout.txt; \
-	passed=$$(grep -c '^PASS' build/ci/lane_bench.txt build/ci/lane_layout.txt | awk -F: '{n += $$2} END {print n + 0}'); \
-	failed=$$(grep -c '^FAIL' build/ci/lane_bench.txt build/ci/lane_layout.txt | awk -F: '{n += $$2} END {print n + 0}'); \
+	passed=$$(awk '/^PASS/ {n++} END {print n + 0}' build/ci/lane_bench.txt build/ci/lane_layout.txt); \
+	failed=$$(awk '/^FAIL/ {n++} END {print n + 0}' build/ci/lane_bench.txt build/ci/lane_layout.txt); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $(words $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS))
 
