@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -203,13 +204,15 @@ def stage_table(report, folder, margins, signoff):
 
 
 # Run records under runs/ are written by the runs themselves and build
-# nothing, so they leave the commit clean.
+# nothing, so they leave the commit clean. A speed grade runs in a source
+# tree of its own, and SOURCE_ROOT names the checkout that it came from.
 def built_commit():
+    root = os.environ.get("SOURCE_ROOT") or None
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
-                                check=True).stdout.strip()
+                                check=True, cwd=root).stdout.strip()
         changed = subprocess.run(["git", "status", "--porcelain", "--", ".", ":!runs"], capture_output=True,
-                                 text=True, check=True).stdout
+                                 text=True, check=True, cwd=root).stdout
     except (OSError, subprocess.CalledProcessError) as error:
         print(f"correlation: FAIL git could not name the commit: {error}")
         sys.exit(1)

@@ -27,7 +27,7 @@ endif
 GRADE_RELEASED := Makefile design.json .ci/place_checks.tcl \
                   $(wildcard designs/*.json rtl/*.sv tb/*.sv tb/*.f tb/unit/*.sv tests/cases/* sim/*.sv model/*.py \
                              constraints/*.sdc flow/*.tcl flow/*.py flow/*.mk flow/tech/* flow/settings/*.tcl \
-                             checks/*.tcl checks/*.py tools/*.tcl tools/*.mk tools/*.py)
+                             checks/*.tcl checks/*.py tests/*.sv tools/*.tcl tools/*.mk tools/*.py)
 GRADE_PATCHES  := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/$(GRADE)/*.patch))
 GRADE_OWN      := $(wildcard constraints/$(GRADE)/* flow/settings/$(GRADE)/* flow/$(GRADE)/*)
 
@@ -65,7 +65,7 @@ GRADE_REPORTS := SIGNOFF_REPORT_atu_port=$(CURDIR)/build/signoff_port_$(GRADE)_f
 GRADE_PINS := PIN_DEF_atu_port=$(CURDIR)/build/atu_port/2_floorplan.def \
               PIN_DEF_atu_slice=$(CURDIR)/build/atu_slice/2_floorplan.def
 
-GRADE_IN_TREE = $(MAKE) --no-print-directory -C $(GRADE_TREE) GRADE= $(GRADE_REPORTS) $(GRADE_PINS)
+GRADE_IN_TREE = $(MAKE) --no-print-directory -C $(GRADE_TREE) GRADE= $(GRADE_REPORTS) $(GRADE_PINS) SOURCE_ROOT=$(CURDIR)
 
 # Goals that lay out a level, and so need the released pins first
 GRADE_LAYOUT_GOALS := all floorplan pdn place cts route finish gds views picture place-check equiv-place \

@@ -17,9 +17,12 @@ def fail(message):
     sys.exit(f"manifest: {message}")
 
 
+# A speed grade runs in a source tree of its own, and SOURCE_ROOT names the
+# checkout that it came from.
 def git(*words):
     try:
-        result = subprocess.run(["git", *words], capture_output=True, text=True, check=True)
+        result = subprocess.run(["git", *words], capture_output=True, text=True, check=True,
+                                cwd=os.environ.get("SOURCE_ROOT") or None)
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"git {' '.join(words)} failed: {error}")
     return result.stdout
