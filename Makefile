@@ -227,6 +227,7 @@ all:
 	$(MAKE) LEVEL=atu_slice gds picture
 	$(MAKE) ECO=eco1 LEVEL=atu_port gds views eco-picture
 	$(MAKE) ECO=eco1 LEVEL=atu_slice gds
+	$(MAKE) GRADE=1100 all
 
 tech:      $(TECH_FILES)
 synth:     $(BUILD)/1_synth.v

@@ -293,8 +293,8 @@ ECO 1's patch, and is signed off with ``clk`` at 1.1 GHz in the same outlines
 and with the slice's same pins, so that the switch can place either grade in
 the same spot. Its constraints differ from sections 1 to 5 only where this
 section says so. Drivers and loads, on-chip variation, the uncertainties, the
-case analysis, every minimum delay, the reset bound and the technology set-up
-of section 6, its stage margins included, are those of release 1.0.
+case analysis, the top's minimum delays, the reset bound and the technology
+set-up of section 6, its stage margins included, are those of release 1.0.
 
 7.1 Files and the grade's tree
 ------------------------------

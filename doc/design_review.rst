@@ -402,7 +402,8 @@ until its run passes, and the status column records the result.
        to an RTL patch (SG-5), not to routing.
      - the first synthesis and placement record of each level of the grade,
        with those three figures
-     - open
+     - passed: 26,410 and 43,964 logic cells, 52.0% and 51.2%, +30.5 and
+       +29.9 ps (``runs/grade_1100.rst``, section 2)
    * - SG-5 RTL timing patch
      - Sign-off's equivalence compares the grade's netlist with the grade's
        own RTL only. A patch that encodes both candidate words ahead of the
@@ -416,4 +417,5 @@ until its run passes, and the status column records the result.
        otherwise sequentially from reset over the ports.
      - that proof, run by make on every patch of the grade, seen to fail on a
        planted wrong select
-     - open
+     - not needed: both levels closed on release 1.1's RTL, and the grade
+       has no RTL patch, so the proof was not built

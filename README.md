@@ -172,13 +172,17 @@ platform in `$FLOW_HOME` and Debian's `rumur` for the protocol models.
 
 | Command | Result |
 |---|---|
-| `make` | both levels of release 1.0 to GDS, the partition's LEF and Liberty, the top's picture, then ECO 1 on them (release 1.1) |
+| `make` | both levels of release 1.0 to GDS, the partition's LEF and Liberty, the top's picture, then ECO 1 on them (release 1.1), then both levels of the 1.1 GHz grade (release 1.2) |
 | `make LEVEL=atu_port gds views` | the partition to GDS, LEF and Liberty |
 | `make LEVEL=atu_slice gds` | the top to GDS |
 | `make ECO=eco1 LEVEL=atu_port views` | release 1.0's partition, then ECO 1 on its routed database, to GDS, LEF and Liberty |
 | `make ECO=eco1 LEVEL=atu_slice gds` | the top of release 1.1: release 1.0's layout merged with the patched partition |
 | `make ECO=eco1 LEVEL=atu_port eco-picture` | the patched partition with the new cells highlighted |
 | `make ECO=eco1 LEVEL=atu_port equiv-final` | equivalence of the patched partition's final netlist with the patched RTL |
+| `make GRADE=1100 <target>` | any target of a level, the own checks and `handoff` on the 1.1 GHz grade, built in `build/1100` |
+| `make GRADE=1100 LEVEL=<level> signoff-full` | the whole sign-off run of a level of the grade |
+| `make GRADE=1100 boundary-arrivals` | arrivals at the partition pins in the flat slice, from which the partition's budgets are split |
+| `make period-check` | the clock periods of the constraints against the sign-off configurations |
 | `make ci` | what CI runs (the test command) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make proofs` | the proofs of the equivalent mutants |
@@ -186,19 +190,22 @@ platform in `$FLOW_HOME` and Debian's `rumur` for the protocol models.
 | `make clock-check flat-timing scan-shift four-state correlation` | the project's own checks (with `ECO=eco1`, on the layouts of release 1.1) |
 | `make LEVEL=<level> signoff-full` | the whole sign-off run of a level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `ECO=eco1` runs the level's ECO configuration) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest (`ECO=eco1`: release 1.1 in `build/handoff_eco1`) |
-| `make signoff` | release 1.1: release 1.0's layouts, ECO 1, both ECO configurations' whole runs, the own checks on the ECO layouts and the hand-off views |
+| `make signoff` | release 1.2, the 1.1 GHz grade: both levels from RTL to GDS beside release 1.0's floorplans, both whole runs, the own checks on the grade's layouts and the grade's hand-off views |
+| `make signoff-1.1` | release 1.1: release 1.0's layouts, ECO 1, both ECO configurations' whole runs, the own checks on the ECO layouts and the hand-off views |
 | `make signoff-1.0` | release 1.0: both levels to GDS, both whole runs, the own checks and the hand-off views |
 
 The flow repeats a layout exactly at a fixed thread count, `THREADS=4` by
 default. The sign-off runs take `SIGNOFF_JOBS` and `SIGNOFF_CPUS`, which
 leave the layouts unchanged.
 
-The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutant checks on both levels, the lock, design and bench
-checks of both ECO configurations, the partition's flow through
-placement with its checks of constraints, macros and supplies, equivalence of
-that netlist with the RTL, the early sign-off of both levels, and the floorplan
-check.
+The test command is `make ci`. It runs two lanes side by side. The first
+runs the sign-off command's lock, design, bench, coverage and mutant checks on
+both levels, the lock, design and bench checks of both ECO configurations,
+and the lock and design checks of both grade configurations, whose RTL and
+bench are those of the ECO configurations. The second runs the grade's
+partition through placement with its checks of constraints, macros and
+supplies, equivalence of that netlist with the RTL, the early sign-off of
+both grade levels, and the floorplan check.
 
 ## Documents
 
@@ -215,3 +222,4 @@ check.
 | [runs/runs.rst](runs/runs.rst) | table and records of the layout runs |
 | [runs/eco1.rst](runs/eco1.rst) | ECO 1: logic patch, layout change and sign-off of the decoder lock |
 | [runs/release_1_1.rst](runs/release_1_1.rst) | release notes of release 1.1 |
+| [runs/grade_1100.rst](runs/grade_1100.rst) | the 1.1 GHz grade: go or no-go, each run with its cause and fix, whole runs |
