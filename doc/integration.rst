@@ -651,3 +651,78 @@ Source: ``runs/eco1.rst``, the ECO run's patch (``build/eco1/atu_port/eco_patch.
 and a comparison of the partition's timing views of both releases. Some arcs
 of the TT and FF views have tables on other index points in release 1.1, and
 their entries were not compared one for one.
+
+14 Release 1.2, the 1.1 GHz grade
+=================================
+
+Release 1.2 is the faster grade of the slice: the function of release 1.1,
+the same outline, ports, pins and pin order at the slice's edge, and ``clk``
+at 909 ps. The chip can place either grade in the same spot. The grade was
+laid out afresh from RTL (``make GRADE=1100``, *salekhard-atu constraints*,
+section 7). What differs for the chip is listed below.
+
+=====================  ==============================================================
+Item                   Release 1.2
+=====================  ==============================================================
+Core clock             ``clk`` at 909 ps in ``func``. ``ring_clk`` and the ``shift``
+                       clocks are unchanged
+Slice budgets          Unchanged (section 7): 450 ps host side, 550 ps crossbar,
+                       4000 ps ring
+Slice outline, pins    Those of release 1.0, held by the top's ``[frozen]`` check
+Partition outline      Those of release 1.0, with every pin where release 1.0 has it,
+and pins               so ``atu_port.lef`` keeps its outline and pin shapes
+Partition budgets      ``xbar_ready`` 690 ps, filter channels 454 ps and least input
+                       delays by corner (*salekhard-atu constraints*, section 7.4)
+Scan                   Chains rebalanced by the grade's placement (table below)
+Partition power        38.3 mW on the workload at 909 ps, against 35.9 mW in
+                       release 1.1
+=====================  ==============================================================
+
+The scan chains of the grade are listed below. The lock registers of release
+1.1 are stitched by location like every other flop, so chain 4 is no longer
+the longest.
+
+=====  ========  =============  =========  ========  ========
+Chain  Clock     Per partition  Top's own  Slice     Inverts
+=====  ========  =============  =========  ========  ========
+0      clk       1,206          1,157      5,981     yes
+1      clk       1,206          1,157      5,981     yes
+2      clk       1,206          1,158      5,982     no
+3      clk       1,206          1,157      5,981     yes
+4      clk       1,206          1,158      5,982     no
+5      clk       1,206          1,157      5,981     yes
+6      clk       1,207          1,158      5,986     no
+7      ring_clk  175            175        875       yes
+=====  ========  =============  =========  ========  ========
+
+Source: the floorplan check and the shift simulation of the grade's final
+netlists (``make GRADE=1100 scan-shift``), which returned its pattern on
+every chain.
+
+The partition's timing views were written again from the grade's layout.
+Their largest changes against release 1.0's views at SS are listed below,
+each arc read at 20 ps of transition on clock and data and 5 fF of load
+(``checks/view_arcs.py``). Release 1.1's views differ from release 1.0's by
+at most 10.5 ps (section 13). Every arc of release 1.0 is kept, and no arc
+is new.
+
+==================  ==========  ==========  ==========  ===================================
+Group               Check       Release     Grade       Largest change
+                                1.0 worst   worst
+==================  ==========  ==========  ==========  ===================================
+Host inputs         setup       239.7 ps    186.4 ps    -77.5 ps, ``req_valid`` fall
+Host inputs         hold        -2.1 ps     6.2 ps      +58.0 ps, ``birsp_msg[3]`` fall
+Host outputs        clk to Q    454.9 ps    441.1 ps    -31.1 ps, ``bisnp_msg[62]`` rise
+``xbar_ready``      setup       31.2 ps     -7.9 ps     -39.1 ps, fall
+``xbar_ready``      hold        109.7 ps    116.5 ps    +17.2 ps, fall
+Crossbar outputs    clk to Q    313.9 ps    306.1 ps    -35.0 ps, ``xbar_hdr[117]`` rise
+Filter inputs       setup       187.8 ps    188.4 ps    +57.2 ps, ``sf_snp_msg[1]`` rise
+Filter inputs       hold        82.9 ps     101.7 ps    +59.7 ps, ``sf_snp_msg[9]`` fall
+Filter outputs      clk to Q    451.9 ps    465.5 ps    +53.5 ps, ``sf_rsp_valid`` rise
+Ring inputs         setup       646.7 ps    713.5 ps    +144.8 ps, ``ring_in_data[14]`` rise
+Scan inputs         setup       158.8 ps    54.9 ps     -119.6 ps, ``scan_in[7]`` fall
+==================  ==========  ==========  ==========  ===================================
+
+Source: the grade's views ``build/1100/build/atu_port/atu_port_ss.lib`` and
+release 1.0's ``build/atu_port/atu_port_ss.lib``; the FF views were compared
+the same way and changed less.
