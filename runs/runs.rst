@@ -48,6 +48,13 @@ E3     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,
 E4     atu_slice  frozen check     --        --      --      --        --     --       --      eco1.rst
 R2     atu_port   ECO, sign-off    +57.4     0       +12.5   0         0      5,738    54.4    release_1_1.rst
 R2     atu_slice  GDS, sign-off    +56.7     0       +9.8    0         0      8,935    51.4    release_1_1.rst
+G1     atu_port   GDS, timing      -0.8      --      +10.3   0         0      --       --      grade_1100.rst
+G1     atu_slice  GDS, timing      +12.7     0       +7.8    0         0      --       --      grade_1100.rst
+G2     atu_port   GDS              +0.7      0       +12.0   0         0      --       --      grade_1100.rst
+G3     atu_port   GDS              +10.5     0       +12.2   0         0      --       --      grade_1100.rst
+G3     atu_slice  GDS              -3.6      --      --      0         0      --       --      grade_1100.rst
+G4     atu_slice  GDS              +17.9     0       +9.6    0         0      --       --      grade_1100.rst
+GP1    atu_port   sign-off         +9.7      0       +8.2    0         0      5,768    54.6    grade_1100.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -98,6 +105,12 @@ ECO 1 applied (the same partition DEF as E1), and the whole runs of both ECO
 configurations with the release bars, on the top's corrected configuration
 (``release_1_1.rst``). Both gave SIGNOFF PASS, and their figures equal those
 of E1 and E3.
+
+G1 to G4 are the layouts of the 1.1 GHz grade (release 1.2), with ``clk``
+at 909 ps. G1's figures are from sign-off's slack check, G2 to G4's from the
+flow's own timing after routing, in the folder ``build/1100/build``. GP1 is
+the whole sign-off run of G3's partition, recorded in ``signoff.csv``; its
+hold figure is the worst of both modes (+12.1 ps in ``func``).
 
 Area columns mix two figures, as before: the flow's design area (T5, P8) and
 the sign-off command's cell area (T3, P9, T6 and later sign-off runs).
