@@ -359,7 +359,10 @@ until its run passes, and the status column records the result.
      - ``make period-check`` and the flat timing check given the released
        1.0 GHz constraints with the grade's configurations; the grade's whole
        runs of both levels reporting ``period_ns`` 0.909
-     - open
+     - passed: ``make period-check`` failed on the released 1.0 GHz
+       constraints with the grade's top configuration, and the partition's
+       whole run GP1 reported ``period_ns`` 0.909; the top's run of its
+       planted fault was still to come
    * - SG-2 No frozen start
      - The top's ``[frozen]`` table compares with release 1.0's top, which a
        clean checkout that builds only the grade never makes, so the check
@@ -373,7 +376,8 @@ until its run passes, and the status column records the result.
        ``make signoff-1.0``.
      - release 1.2's ``make signoff`` from a clean checkout, with the top's
        frozen check passing
-     - open
+     - open: the frozen check passed in GT1 against the rebuilt release 1.0
+       floorplan, and the release run of release 1.2 has not been made
    * - SG-3 Moved slice pins
      - Each host and crossbar port of the slice sits over or under its
        partition pin (1,184 north and 520 south pins). Moving ``xbar_ready``
@@ -386,7 +390,8 @@ until its run passes, and the status column records the result.
        partition pin and no slice pin moves.
      - the top's ``[frozen]`` ports, pins and pin order against release
        1.0's top floorplan, in the top's whole run
-     - open
+     - passed: the top's whole run GT1 kept ports, pins, pin order and
+       outline against release 1.0 (frozen, 4 of 4)
    * - SG-4 Area in fixed outlines
      - The partition routes at 54.3% of a fixed outline, and the top's own
        logic, 43,651 cells at 1.0 GHz, already exceeds the ceiling set from

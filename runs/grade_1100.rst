@@ -165,3 +165,77 @@ with the capture register on time and +9.7 ps to spare:
 A hold buffer of 29 ps remains on this path. Which hold check keeps it
 was not traced, and removing it is the next gain on this path. The partition's shortest clean period is
 0.909 - 0.0097 = 0.899 ns.
+
+7 Top sign-off
+==============
+
+Run GT1 is the top's whole sign-off run on G4's layout, with the record
+renewed and the partition's run GP1 as its block report. It had not ended
+when this record was written: after 11,025 s it had passed 26 checks and
+failed none, with IR drop, routing, levels, goals, faults and record still
+running.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 467 s
+   PASS  mutants      2 of 2 items passed, 1513 s
+   PASS  coverage     3 of 3 items passed, 1545 s
+   PASS  power        4 of 4 items passed, 3346 s
+   PASS  slack        48 of 48 items passed, 4644 s
+   PASS  drc          3 of 3 items passed, 5685 s
+   PASS  clocks       16 of 16 items passed, 10410 s
+   PASS  lvs          7 of 7 items passed, 11025 s
+
+From its finished reports: setup +23.1 ps at SS and hold +9.8 ps at FF in
+``func``, +752.5 and +9.8 ps in ``shift``, 3.988 translations per cycle on
+the workload at 0.909 ns, and mutants 29 of 30 and 19 of 20 with the
+survivors 2 and 91 of release 1.0. The top's shortest clean period is
+0.909 - 0.0231 = 0.886 ns. Its worst setup path is a host input into a
+partition, ``bisnp0_ready`` into ``u_port0``, and its worst hold path lies in
+filter lane 3's tracker.
+
+8 Own checks
+============
+
+On the same layouts the own checks gave the results below.
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+Flat timing (slice)        setup +9.3 ps at SS, hold +9.6 ps at FF in ``func``;
+                           +747.0 and +10.7 ps in ``shift``
+Flat timing (partition)    pass, setup +14.3 ps at SS, hold +12.2 ps at FF
+Clock tree, flat           ``clk`` insertion 461.3 ps, skew 52.8 ps; ``ring_clk``
+                           304.4 ps and 17.8 ps
+Scan shift                 pass on every chain, 5,981 to 5,986 flops and 875
+Four-state                 pass, 9 and 21 control outputs known after reset
+Floorplan, partition       54.6%, SLVT 8.4%, chains 1,206 to 1,207 and 175
+Floorplan, top             51.4%, SLVT 19.1%, channels 10.014 um
+Correlation, partition     R and C within 2.6%, 99.8% of 1,505 endpoints within
+                           30 ps, every stage within its margin
+Period check               clk 909 ps in both levels' constraints, as configured
+=========================  ==========================================================
+
+The slice's flat setup slack (+9.3 ps) lies below both levels' own figures
+(+9.7 and +23.1 ps), so the flat paths set the grade's margin. The top's
+correlation tables and the grade's hand-off wait for GT1's report.
+
+9 Against release 1.1
+=====================
+
+The grade costs power and SLVT share and keeps its outlines, as listed
+below.
+
+=====================  ================  =================
+Figure                 Release 1.1       1.1 GHz grade
+=====================  ================  =================
+Partition cell area    5,738 um2         5,768 um2
+Partition power        35.9 mW           38.3 mW
+Partition SLVT share   7.0%              8.4%
+Top SLVT share         4.5%              19.1%
+Partition utilization  54.4%             54.6%
+Top utilization        51.4%             51.4%
+=====================  ================  =================
+
+The SLVT shares of release 1.1 are those measured on release 1.0, since
+ECO 1 added 105 cells to the partition and left the top as it was.

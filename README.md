@@ -6,7 +6,9 @@ host ports through per-port HDM decoders (1 to 16-way and 3, 6 and 12-way
 interleave) and a SEC-DED-protected segment table, and keeps a back-invalidate
 snoop filter for the segments that the hosts share. Release 1.1, made as an
 ECO on release 1.0, adds a lock that holds a decoder against further writes
-until the next core reset. The top level `atu_slice`
+until the next core reset. Release 1.2 is a faster grade of release 1.1, the
+same function, outline and slice pins with `clk` at 1.1 GHz (909 ps), laid
+out afresh from RTL. The top level `atu_slice`
 holds four hardened copies of the port partition `atu_port` (four
 `fakeram_256x64` each) in a row along the north edge, and the snoop filter (four
 lanes on sixteen `fakeregfile_128x64`) in the south band.
@@ -20,6 +22,84 @@ them, the crossbar buses running south, the filter and its SRAMs in the south
 band.
 
 ## Status
+
+### Release 1.2 (1.1 GHz grade), not yet declared
+
+The grade is built by `make GRADE=1100` in a source tree of its own
+(`build/1100`): release 1.0's sources with ECO 1's patches and the grade's
+constraints and settings under the released names, run by the released stage
+scripts, with release 1.0's pins at both levels (*salekhard-atu
+constraints*, section 7). No RTL change was needed. Both levels passed the
+go or no-go after their first synthesis and placement at 0.909 ns, and four
+layout runs closed them; the run record is
+[runs/grade_1100.rst](runs/grade_1100.rst).
+
+![Routed top level of the 1.1 GHz grade](doc/figures/atu_slice_1100_final.png)
+
+The partition's whole sign-off run GP1 (`make GRADE=1100 LEVEL=atu_port
+signoff-full SIGNOFF_FLAGS=--record`) gave **SIGNOFF PASS**, 28 checks
+passed. The figures below come from GP1, from the top's whole run GT1 and
+from the own checks, all on the layouts of commit `b273f0f` (the partition
+of run G3 and the top of run G4), in the working checkout.
+
+The top's whole run GT1 (`make GRADE=1100 LEVEL=atu_slice signoff-full
+SIGNOFF_FLAGS=--record`) had not ended at this landing: after 11,025 s it had
+passed 26 checks (lock, size, structure, design, equiv, bench, frozen, rtl,
+crossings, gatesim, mutants, coverage, placement, grid, power, parasitics,
+electrical, slack, corners, macros, drc, exceptions, clocks, constrained,
+sdc, lvs) and failed none, with its IR drop, routing, levels, goals, faults
+and record checks still to come. The top's column below takes the reports of
+GT1's finished checks.
+
+| Target | Limit | atu_port (GP1) | atu_slice (GT1) |
+|---|---|---|---|
+| Setup slack, SS, func | >= 0 | +9.7 ps | +23.1 ps |
+| Hold slack, FF, func | >= 0 | +12.1 ps | +9.8 ps |
+| Setup / hold slack, shift | >= 0 | +749.9 / +8.2 ps | +752.5 / +9.8 ps |
+| Shortest clean period (period less setup slack) | | 0.899 ns | 0.886 ns |
+| Flat timing, both levels | met | | setup +9.3 ps at SS, hold +9.6 ps at FF; shift +747.0 / +10.7 ps (own check) |
+| Clock insertion, skew, flat | <= 595 ps, <= 100 ps | 186.7 ps, 20.5 ps (partition alone) | 461.3 ps, 52.8 ps (own check) |
+| Static IR drop | 0.5% / 2.5% | 0.209% | not yet judged (GT1) |
+| Power, workload at 0.909 ns | <= 43.5 / 351 mW | 38.3 mW | power check passed; figure not yet written (GT1) |
+| SLVT share of instances | <= 32% | 8.4% | 19.1% (own instances) |
+| Utilization | 54% / 52% | 54.6% | 51.4% |
+| Channels between partitions | <= 12 um | | 10.014 um |
+| Logic cells (ceiling) | 50,000 / 88,000 | 26,486 | 43,964 (synthesis) |
+| Slice outline, ports, pins, pin order | those of release 1.0 | | unchanged (`[frozen]`, 4 of 4) |
+| Scan shift, four-state, floorplan check | pass | pass (chains 1,206 to 1,207 and 175) | pass (slice chains 5,981 to 5,986 and 875) |
+| Bench, coverage, mutants | all pass, 90%, 85% / 70% | pass, 99.7% lines, 100% / 95% | pass; mutants 29 of 30 and 19 of 20 (survivors 2 and 91, as in release 1.0); coverage passed |
+| Translations per cycle | >= 3.96 | | 3.988 |
+
+The requirements' three flow results on the partition's final layout
+(`make GRADE=1100 correlation-atu_port`): per-layer R and C within 2.6% of
+extraction, 99.8% of 1,505 endpoints within 30 ps at global route, and every
+stage within its margin of the signed-off WNS. At the top the stage timing
+was measured (synthesis +94.3, floorplan +94.3, placement +56.3, tree +14.6
+and routing +29.7 ps), each within its margin of GT1's setup slack of
++23.1 ps, but the correlation tables themselves wait for GT1's report.
+
+Open for release 1.2:
+
+- The release run, `make signoff` from a clean clone with an empty build
+  folder (the grade from RTL, both whole runs with `--release`, release 1.0's
+  top floorplan as the frozen start, the own checks and the hand-off), has
+  not been made. It takes about four hours. Until it passes, release 1.2 is
+  not signed off.
+- The top's whole run GT1 was still running at this landing (IR drop,
+  routing, levels, goals, faults and record to come), so the top is not
+  signed off at 1.1 GHz yet, and the top's correlation tables and the
+  grade's hand-off views were not built.
+- The partition's worst path (`xbar_ready` into the output queue, +9.7 ps)
+  still carries a hold buffer of 29 ps; why repair kept it was not traced.
+- The flat timing check takes the top's constraints as written, and linked
+  flat their mean clock arrival counts the partitions' registers too. On the
+  grade's layouts this moves the top's port reference by at most 2 ps, on
+  release 1.0's by up to 12 ps at FF; the check does not correct it
+  (*salekhard-atu constraints*, section 7.4).
+- The two lock checks left out of release 1.1's patch are still not in the
+  patch, so the grade's benches run without them too.
+- The signed-off figures rest on abstract, typical-only SRAM views and, at
+  the top, on the partition's timing views, so they are estimates there.
 
 ### Release 1.1 (ECO 1, decoder lock)
 
