@@ -14,6 +14,21 @@ atu_port,setup_slack_ns,0.057643
 atu_port,synth_cells,26244
 atu_port,timed_endpoints,36060
 atu_port,wire_length_um,258571
+atu_port_1100,bench_cycles,11925
+atu_port_1100,bench_port_translations_per_cycle,0.999
+atu_port_1100,cell_area_um2,5767.72
+atu_port_1100,core_area_um2,15819
+atu_port_1100,die_area_um2,16367.4
+atu_port_1100,excepted_endpoints,3172
+atu_port_1100,exceptions,16
+atu_port_1100,hold_slack_ns,0.008231
+atu_port_1100,max_delays_ns,6.909
+atu_port_1100,period_ns,0.909
+atu_port_1100,power_mw,38.343
+atu_port_1100,setup_slack_ns,0.009749
+atu_port_1100,synth_cells,26496
+atu_port_1100,timed_endpoints,36124
+atu_port_1100,wire_length_um,255450
 atu_port_eco1,bench_cycles,11306
 atu_port_eco1,bench_port_translations_per_cycle,0.999
 atu_port_eco1,cell_area_um2,5738.15
