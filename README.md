@@ -59,8 +59,8 @@ GT1's finished checks.
 | Shortest clean period (period less setup slack) | | 0.899 ns | 0.886 ns |
 | Flat timing, both levels | met | | setup +9.3 ps at SS, hold +9.6 ps at FF; shift +747.0 / +10.7 ps (own check) |
 | Clock insertion, skew, flat | <= 595 ps, <= 100 ps | 186.7 ps, 20.5 ps (partition alone) | 461.3 ps, 52.8 ps (own check) |
-| Static IR drop | 0.5% / 2.5% | 0.209% | not yet judged (GT1) |
-| Power, workload at 0.909 ns | <= 43.5 / 351 mW | 38.3 mW | power check passed; figure not yet written (GT1) |
+| Static IR drop | 0.5% / 2.5% | 0.209% | VDD 1.96% (GT1's analysis; VSS not yet judged) |
+| Power, workload at 0.909 ns | <= 43.5 / 351 mW | 38.3 mW | 309 mW (GT1's IR analysis; power check passed) |
 | SLVT share of instances | <= 32% | 8.4% | 19.1% (own instances) |
 | Utilization | 54% / 52% | 54.6% | 51.4% |
 | Channels between partitions | <= 12 um | | 10.014 um |
