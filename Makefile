@@ -59,9 +59,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# A speed grade runs the flow below in a source tree of its own.
-ifneq ($(GRADE),)
-include flow/grade.mk
+# A later release runs the flow below in a source tree of its own.
+TREE ?= $(GRADE)
+ifneq ($(TREE),)
+include flow/tree.mk
 else
 
 # ----------------------------------------------------------------------------
