@@ -26,7 +26,7 @@ Every file is arranged in the same order: clocks, on-chip variation, mode,
 drivers and loads, the interfaces of each clock, the resets, and the clock
 domain crossings. Every exception carries its reason in a comment directly
 above it. The 1.1 GHz grade has ``func`` files of its own, listed in section
-7.1.
+7.1, and release 1.3 has a set of its own, given in section 5.
 
 2 Clocks and modes
 ==================
@@ -113,7 +113,7 @@ floorplan of the specification, section 6, with M5 wire at 19 ohm/um and
 =======================  ===========  =========================================================
 Ports                    Budget       Derivation
 =======================  ===========  =========================================================
-``req_*``, ``cpl_*``,    500 ps       The partition row lies 3 um from the north edge of the
+``req_*``, ``cpl_*``,    500 ps       The partition row lies 8 um from the north edge of the
 ``bisnp_*``,                          die, so the top adds a port buffer and a few um of wire,
 ``birsp_*``                           about 30 ps, to its 450 ps. Rounded up to 500 ps.
 ``xbar_*``               700 ps       The south pins of the partition lie about 200 um from the
@@ -186,24 +186,31 @@ atu_slice  in and out   450 ps       4000 ps       2000 ps
 5 Asynchronous inputs and crossings
 ===================================
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-a reset synchronizer in their own domain, so they have no input delay. Their
-paths are bounded by a maximum delay of 5000 ps from the port, measured
-without clock latency, and have no hold check. A reset is held for at least
-four ``ring_clk`` cycles (40 ns), and its assertion only has to reach every
-register and port well within one ``ring_clk`` cycle. One core cycle is too
-short at the top, where the path from the southwest ``rst_n`` pin through the
-reset synchronizer and the gated outputs of partition 3 crosses the die. In
-``shift`` the reset pins reach the registers' reset logic directly through
-the synchronizers' bypass, within the same bound.
+``rst_n`` and ``ring_rst_n`` are asynchronous, so they have no input delay. In
+``func`` each pin goes to the first flop of the two-flop reset synchronizer of
+its domain, and at the partition ``rst_n`` also reaches the gates that hold
+the handshake outputs low. A maximum delay of 5000 ps from the port, measured
+without clock latency, bounds both pins. This is half a ``ring_clk`` cycle.
+One core cycle is too short at the top, where the path from the southwest
+``rst_n`` pin to the hold gates of partition 3 crosses the die. Hold is not
+checked from the pins, because the first flop samples the pin
+asynchronously. The synchronizer's second flop resets the registers at a
+clock edge, which is an ordinary register path timed within its clock. In
+``shift``, ``scan_mode`` passes the pins around the synchronizers straight to
+the registers' reset logic, within the same 5000 ps bound.
 
-The synchronizer asserts its output as soon as the reset pin falls, and the
-registers behind it take that output as a synchronous reset, so the assertion
-reaches their data inputs at any time in the cycle. A register that samples
-it late is reset at the next edge, because the reset stays low for at least
-four ``ring_clk`` cycles, and the release is synchronous. The sign-off
-configuration checks the synchronizers' own stages as reset synchronizers and
-lists the rest of this crossing with that reason.
+The sign-off configuration lists the reset pins in ``func`` as inputs of a
+two-flop synchronizer, with the reason that each reset pin is sampled by the
+two-flop reset synchronizer of its domain, whose second flop resets the
+registers at a clock edge. In ``shift`` it lists them under the scheme
+``other``, because ``scan_mode`` passes the pins straight through.
+
+These are the reset constraints of release 1.3, which carries release 1.0's
+sources with ECO 1's decoder lock and this reset synchronizer, laid out
+afresh. ``make TREE=r13`` builds it in a source tree of its own, and its four
+constraint files stand in ``constraints/r13`` under the names of section 1.
+The files of section 1 and those of the 1.1 GHz grade set the same two
+commands on the reset pins for release 1.0's synchronizer.
 
 ``clk`` and ``ring_clk`` are asynchronous. Each path between them ends in a
 two-flop synchronizer or carries ring access data that the handshake holds
@@ -239,8 +246,8 @@ Cells                      Reason
 ``AO332``, ``OA332``
 =========================  ===========================================================
 
-``DFFASRHQNx1`` stays in use, because the synchronizers need an asynchronous
-clear and are not scanned. The ICG cells stay in use, because the clock gate
+``DFFASRHQNx1`` stays in use, because the crossing synchronizers need an
+asynchronous clear and are not scanned. The ICG cells stay in use, because the clock gate
 wrapper instantiates ``ICGx1`` and the tree builder may size it.
 
 6.3 Limits and layers
@@ -315,19 +322,18 @@ atu_slice  shift   ``constraints/atu_slice.shift.sdc``        ``constraints/atu_
 The released stage scripts and checks read ``constraints/LEVEL.MODE.sdc`` and
 ``flow/settings/LEVEL.tcl`` by level name, so a file beside them under another
 name would never be read, and a renamed level would no longer bind to the
-slice's instances. ``make GRADE=1100`` (``flow/grade.mk``) therefore assembles
+slice's instances. ``make GRADE=1100`` (``flow/tree.mk``) therefore assembles
 the grade's own source tree in ``build/1100``: the released sources, with ECO
 1's patches (``eco/eco1/*.patch``) applied and the grade's own files placed
 under the released names. ``constraints/1100/X`` becomes ``constraints/X``,
-``flow/settings/1100/X`` becomes ``flow/settings/X``, and
-``flow/1100/pins.tcl`` becomes ``flow/pins.tcl``. The released Makefile and
-stage scripts run in the tree with the tree's build folder,
+and ``flow/settings/1100/X`` becomes ``flow/settings/X``. The released
+Makefile and stage scripts run in the tree with the tree's build folder,
 ``build/1100/build``.
 
 The grade's settings hold release 1.0's die at the top, 559.116 x 279.450 um,
 and the floorplan of each level takes every pin of release 1.0's floorplan of
-that level, which make rebuilds first (``flow/1100/pins.tcl``, run after the
-released floorplan script). The partitions keep their row. The wires between
+that level, which make rebuilds first (``flow/pins.tcl``, run after the
+floorplan script). The partitions keep their row. The wires between
 the partitions' pins and the die's edges are therefore those of release 1.0,
 which section 7.4 relies on.
 

@@ -311,7 +311,8 @@ After the taps, every register outside the synchronizers is replaced by its
 scan twin, pin for pin, as listed below. Both masters have the inverted
 output QN, so the netlist keeps its polarity. The VT flavour of the register
 is kept. The synchronizer flops are those with an asynchronous clear, which
-only ``atu_sync`` and ``atu_reset_sync`` use, and they stay as synthesized. A
+only the crossing synchronizers (``atu_sync``) use, and they stay as
+synthesized. A
 flop with an asynchronous clear whose name is no synchronizer stage stops the
 floorplan stage.
 
@@ -324,8 +325,8 @@ DFFHQNx3    SDFHx3
 ==========  ==========
 
 SE is joined to ``scan_en`` at the swap, and SI stays open until the chains
-are stitched. In the partition's first synthesis 7,076 flops were swapped and
-10 synchronizer flops kept.
+are stitched. In release 1.3's partition 8,622 flops are swapped and 6
+synchronizer flops kept.
 
 7.2 Chains
 ----------

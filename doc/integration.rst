@@ -277,8 +277,10 @@ partition's figures count from its own clock pins.
 ========
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low, asserted asynchronously and released through a two-stage
-synchronizer of their domain at each level, as listed below.
+active low. At each level each pin is sampled by a two-flop synchronizer of
+its domain, listed below, so the reset of the registers asserts and releases
+at a clock edge (slice specification, section 5.2). In the partition,
+``rst_n`` also holds the handshake outputs low from the moment it falls.
 
 ============  ========  ======================  ========================
 Pin           Domain    Synchronizer, top       Synchronizer, partition
@@ -288,7 +290,7 @@ ring_rst_n    ring_clk  ``u_ring_reset_sync``   ``u_ring_reset``
 ============  ========  ======================  ========================
 
 Source: RTL of both levels and the crossings of the sign-off configurations
-(``signoff/atu_port.toml``, ``signoff/atu_slice.toml``).
+(``signoff/atu_port_r13.toml``, ``signoff/atu_slice_r13.toml``).
 
 The registers behind the synchronizers are reset synchronously, so both
 clocks must run while a reset is low. Each reset must stay low for at least 4
@@ -450,9 +452,10 @@ interface*, section 9). Its duties are listed below.
    * - Configure the reverse-map windows, the segment table and the decoders
        before traffic, and the windows and decoders again after each core
        reset
-     - Decoders reset to uncommitted, so headers are answered with error
-       completions until then. A core reset clears the windows and
-       decoders and keeps the table.
+     - A core reset clears each decoder's committed and locked bits and each
+       window's valid bit, so headers are answered with error completions
+       until then. The other decoder and window fields keep their values and
+       read back random after power-up. The table keeps its contents.
    * - Write the segment-table entries that a decoder reaches before
        committing the decoder
      - The table is not initialized by hardware, and an unwritten entry holds
@@ -515,8 +518,8 @@ at TT, in which each partition counts with the 35.9 mW of its own run.
 11 Scan
 =======
 
-Every register outside the reset and clock-domain synchronizers is a scan flop
-(SDFH). The slice has 8 chains, listed below. Chain c runs from
+Every register outside the clock-domain synchronizers (``atu_sync``) is a
+scan flop (SDFH), the reset synchronizers' flops included. The slice has 8 chains, listed below. Chain c runs from
 ``scan_in[c]`` through partitions 0 to 3 and then the top's own registers to
 ``scan_out[c]``. Each flop drives the next from QN, so a chain of odd length
 returns the shifted-in data inverted.

@@ -275,7 +275,8 @@ Bits        Name         Meaning
 
 The crossbar address is dpa = ((dev_base << 12) + o) mod 2^52. A single-bit
 error in the codeword is corrected on the way and counted. A double-bit error
-gives UNCORRECTABLE.
+gives UNCORRECTABLE. A header answered with BAD_OPCODE or DECODE_MISS counts
+neither a corrected nor an uncorrectable entry.
 
 5.4 Latency and order
 ---------------------
@@ -486,7 +487,8 @@ The packet is laid out below.
 =======  ========  ============================================================
 Flit     Bits      Meaning
 =======  ========  ============================================================
-0        [15:12]   hop: the node that takes the request counts down to 0
+0        [15:12]   hop: the node that takes the request counts down to 0.
+                   A response leaves its node with hop 0
 0        [11:10]   cmd: 0 read, 1 write, 2 response, 3 ignored
 0        [9:8]     status of a response: 0 OK, 1 core in reset, 2 bad
                    address, 3 refused
@@ -499,9 +501,11 @@ A node forwards each flit one ``ring_clk`` cycle later. It decrements the hop
 of a read or write whose hop is not 0, and forwards responses unchanged. A
 read or write with hop 0 is taken: the node forwards nothing for it and, once
 the access ends, sends a response packet with the address and, for a read,
-the data. Software has one request on the ring at a time. A request to the
-core domain while it is in reset, or that is in flight when the core reset
-begins, is answered with status 1.
+the data. Software has one request on the ring at a time. A request is
+answered with status 1 when its node sees the core domain in reset between
+taking the request and sending its response. A packet that is still
+travelling to its node while a core reset begins and ends is carried out and
+answered with status 0.
 
 9.2 Partition registers
 -----------------------
@@ -523,10 +527,12 @@ Address              Register
 0x0100 + 4w + 1      Window w dev_base[39:0]
 0x0100 + 4w + 2      Window w {s[13:8], t[7:4], decoder[3:0]}
 0x0200 + 0..4        Counters: corrected, uncorrectable, error completions,
-                     snoops answered locally, RETRY completions (32 bits each)
+                     snoops answered locally, RETRY completions (32 bits each).
+                     A write is refused with status 3
 0x0400 + i           Entry i: write data[56:0] with check bits made; read the
                      raw codeword
-0x0800 + i           Entry i: write data[63:0] as a raw codeword
+0x0800 + i           Entry i: write data[63:0] as a raw codeword. Read: the raw
+                     codeword, as at 0x0400 + i
 ===================  ===========================================================
 
 Writes to the control register of decoder n are listed below. A refused
@@ -563,35 +569,69 @@ Counters wrap and are cleared by a core reset.
 
 The top's registers are listed below. Other addresses answer status 2.
 
-========  =====================================================================
-Address   Register
-========  =====================================================================
-0x0000    Status {init_done[1], fatal[0]}; writing 1 to bit 0 clears fatal
-0x0001    Corrected filter entries (32 bits)
-0x0002    Uncorrectable filter entries (32 bits)
-0x0003    Dropped BIRsp (32 bits)
-0x0004    Retry answers (32 bits)
-0x0008    Injection mask[63:0]
-0x0009    Injection control {lane[2:1], arm[0]}: the lane's next SRAM write is
-          XORed with the mask, then arm clears
-========  =====================================================================
+=============  =====================================================================
+Address        Register
+=============  =====================================================================
+0x0000         Status {init_done[1], fatal[0]}; writing 1 to bit 0 clears fatal
+0x0001 + 0..3  Counters: corrected filter entries, uncorrectable filter entries,
+               dropped BIRsp, retry answers (32 bits each). A write is answered
+               with status 0 and changes nothing
+0x0008         Injection mask[63:0]
+0x0009         Injection control {lane[2:1], arm[0]}: the lane's next SRAM write is
+               XORed with the mask, then arm clears
+=============  =====================================================================
 
 10 Resets
 =========
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-a synchronizer in their own domain. Each must stay low for at least 4
+``rst_n`` and ``ring_rst_n`` are sampled by a two-flop reset synchronizer of
+their own domain at each level, so each reset asserts and releases at a clock
+edge, and every register of a domain enters and leaves reset at the same edge
+(slice specification, section 5.2). Each must stay low for at least 4
 ``ring_clk`` cycles (40 ns), which covers the synchronizers of both domains
 and the register handshake between them.
 
-A core reset alone clears the pipelines, shared buffers, decoders (to
-uncommitted and unlocked), counters, the reverse-map windows and the filter, which then
-initializes for 128 cycles. The segment SRAMs keep their contents. While the
-core domain is in reset, ``req_ready``, ``birsp_ready``, ``sf_snp_ready``
-and every core-domain valid output are low, and ring requests to it answer
-status 1. A ring reset alone drops the packets on the ring and ends any
-register access in flight; the core domain finishes its side of the
-handshake and keeps its registers.
+The ring ports follow ``ring_rst_n`` as listed below, counting edge 1 as the
+first rising ``ring_clk`` edge after the pin changes. The edge in parentheses
+applies when the synchronizer's first stage goes metastable.
+
+==================  ==========  =========================================================
+Pin                 Edge        Ring ports
+==================  ==========  =========================================================
+ring_rst_n falls    3 (4)       ``ring_out_valid`` is low from this edge
+ring_rst_n rises    3 (4)       The nodes take the first flit of a packet from this edge
+==================  ==========  =========================================================
+
+A packet whose first flit comes at an earlier edge after the rise, for
+example one that starts one ``ring_clk`` cycle after the pin rises, is
+dropped.
+
+A core reset alone resets the pipelines, the shared buffers, the counters and
+the filter, which then initializes for 128 cycles. It clears only the
+committed and locked bits of each decoder and the valid bit of each
+reverse-map window. The staging and active decoder fields and the window
+fields keep their values, and they read back random after power-up. The
+segment SRAMs keep their contents.
+
+While the core domain is in reset, its ready and valid outputs are low. The
+partition holds its eight handshake outputs (``req_ready``, ``birsp_ready``,
+``sf_snp_ready``, ``cpl_valid``, ``bisnp_valid``, ``xbar_valid``,
+``sf_req_valid`` and ``sf_rsp_valid``) low from the moment ``rst_n`` falls
+until its core registers have left reset. A header that
+the partition's registers take in the two edges before they are reset is
+lost with the rest of the traffic in flight, since no output shows a
+transfer in that time.
+
+A core reset during a ring access to the segment table or to a register
+either lets the write that is already under way complete with the address
+and data that software gave, or stops it before it starts, and never leaves
+a mix of the two. The node answers status 1 when it sees the core domain in
+reset (section 9.1).
+
+A ring reset alone drops the packets on the ring and ends any register access
+in flight. The core domain finishes its side of the handshake, and every core
+register keeps its value. While the ring domain is in reset, the nodes raise
+no request into the core domain.
 
 11 Scan
 =======

@@ -49,9 +49,11 @@ interface specification, sections 4 to 7.
 The slice is designed for four translations per cycle, one per port, of which
 two on average are to shared segments. The goal is at least 3.96 translations
 per cycle on the sustained workload of section 10. A private header leaves
-within 10 cycles of its acceptance when nothing contends for the output
-(interface specification, section 5.4). A shared header waits for its grant, so
-its latency depends on the snoops that the filter sends for it.
+within 10 cycles of its acceptance under the conditions of the interface
+specification, section 5.4. Note that one of them is not contention for the
+output. A WRITEBACK that waits for a free entry of the shared buffer holds the
+headers behind it until the filter frees an entry. A shared header waits for its
+grant, so its latency depends on the snoops that the filter sends for it.
 
 1.3 Cell count
 --------------
@@ -338,58 +340,108 @@ held at 0. In ``shift`` both are held at 1 and both clocks run at 100 MHz.
 ----------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low, asserted asynchronously and released through a reset synchronizer
-(``atu_reset_sync``) in their domain, at each level. No ASAP7 scan flop has an
-asynchronous reset, so the registers outside the synchronizers are reset
-synchronously from the synchronized reset. The partitions and the top may leave
-a core reset one ``clk`` cycle apart. This is harmless, because the filter
-accepts no ``sf_req`` during its initialization and no filter channel has a
-transfer outstanding after a reset.
+active low. At each level each pin is sampled by a reset synchronizer
+(``atu_reset_sync``) of its domain, two plain flops of the domain's clock.
+``stage1`` samples the pin and ``stage2`` samples ``stage1``. The output of
+``stage2``, or the pin itself when ``scan_mode`` is 1, is the reset of every
+register of the domain. The instances are ``u_core_reset`` and
+``u_ring_reset`` in the partition, and ``u_core_reset_sync`` and
+``u_ring_reset_sync`` at the top.
 
-A core reset alone clears the core registers, including the nine pipeline
-stages, the shared buffers, the decoders (to uncommitted and unlocked), the reverse-map
-windows, the counters, the filter lanes and the trackers. The filter then
-initializes its SRAMs (section 3.5), while the segment SRAMs keep their
-contents. The filter no longer knows which hosts hold a line, so a core reset
-ends coherence of all shared lines, and the hosts must prepare for it as the
-interface specification, section 8, requires. The ring domain keeps running.
-The ring side of an access in flight sees the core reset through its
-synchronizer, abandons the handshake and answers with status 1.
+No flop of the synchronizer is cleared asynchronously, so the reset asserts
+and releases at a clock edge. The registers take it synchronously in their
+data logic, because no ASAP7 scan flop has an asynchronous reset. The
+two-flop crossing synchronizers of the ring nodes take it on their clear pin,
+which also changes only at a clock edge. Every register of a domain therefore
+enters reset at the same edge and leaves it at the same edge. The first flop
+may go metastable on either edge of the pin, and the second gives it a cycle
+to settle. The timing is listed below, counting edge 1 as the first rising
+edge of the domain's clock after the pin changes. The edge in parentheses
+applies when the first flop goes metastable.
 
-A ring reset alone clears the ring nodes and drops the packets on the ring. The
-core side of an access in flight finishes the access that it has started,
-lowers its acknowledge and keeps its registers. Translation goes on.
+=========  ===================  ===================  =====================================
+Pin        ``stage1`` follows   ``stage2`` follows   Registers
+=========  ===================  ===================  =====================================
+Falls      edge 1 (2)           edge 2 (3)           take their reset values at edge 3 (4)
+Rises      edge 1 (2)           edge 2 (3)           act on their inputs from edge 3 (4)
+=========  ===================  ===================  =====================================
+
+For the worst phase the registers are reset at most 3 ns (core) or 30 ns
+(ring) after the pin falls, because the metastable case arises only when the
+pin falls just before an edge.
+
+In the partition, ``rst_n`` itself also holds the eight handshake outputs
+low from the moment it falls. Each is gated by the AND of the pin and the
+synchronized reset, so it stays low until the core registers have left
+reset. The top has no such hold. The outputs and the effect on traffic in
+flight are given in the interface specification, section 10.
+
+Each level has its own synchronizers, so the partitions and the top may enter
+and leave a core reset up to one ``clk`` cycle apart. This is harmless,
+because the filter accepts no ``sf_req`` during its initialization and no
+filter channel has a transfer outstanding after a reset.
+
+A core reset alone resets the nine pipeline stages, the shared buffers, the
+counters, the filter lanes and the trackers. Of the decoders it clears only
+each decoder's committed and locked bits, and of the reverse-map windows only
+each window's valid bit. The staging and active decoder fields and the window
+fields keep their values, and they read back random after power-up. The
+filter then initializes its SRAMs (section 3.5), while the segment SRAMs keep
+their contents. The filter no longer knows which hosts hold a line, so a core
+reset ends coherence of all shared lines, and the hosts must prepare for it
+as the interface specification, section 8, requires. The ring domain keeps
+running.
+
+A core reset during a ring access to the segment table or to a register
+either lets the write that is already under way complete with the address
+and data that software gave, or stops it before it starts. It never leaves a
+mix of the two. The ring side of each node synchronizes the core domain's
+reset state, the output of the core synchronizer (``stage2``), into the ring
+domain. When it sees the core domain in reset during an access, it abandons
+the handshake and answers with status 1.
+
+A ring reset alone clears the ring nodes and drops the packets on the ring.
+The core side of an access in flight finishes the access that it has started
+and lowers its acknowledge, and every core register keeps its value.
+Translation goes on.
 
 No port or crossing accepts a transfer into logic that is in reset. While the
-core domain is in reset, its ready and valid outputs are held low, the core
-side of each ring node takes no request, and the filter channels between the
-levels are idle. While the ring domain is in reset, the nodes take no flit and
-raise no request into the core domain. The behaviour at the ports is given in
-the interface specification, section 10.
+core domain is in reset, its ready and valid outputs are low, the core side
+of each ring node takes no request, and the filter channels between the
+levels are idle. While the ring domain is in reset, the nodes take no flit
+and raise no request into the core domain. The behaviour at the ports is
+given in the interface specification, section 10.
 
 The interface specification, section 10, requires each reset to stay low for
 at least 4 ``ring_clk`` cycles (40 ns). The steps that this length must cover
 are listed below, counted for the worst phase of the asynchronous clocks.
 
-==========  ======  =======  ===================================================================
-Clock       Cycles  Time     Step
-==========  ======  =======  ===================================================================
-clk         1       1 ns     The core synchronizer output falls, and the next edge clears the
-                             core registers, the nine pipeline stages included
-ring_clk    1       10 ns    The ring synchronizer output falls, and the next edge clears the
-                             ring registers
-ring_clk    3       30 ns    The ring side of a node captures the core reset in its two-stage
-                             synchronizer and abandons the handshake with status 1
-==========  ======  =======  ===================================================================
+==============  ======  =======  ============================================================
+Clock           Cycles  Time     Step
+==============  ======  =======  ============================================================
+clk             3       3 ns     The core synchronizer's two flops take the falling pin, and
+                                 the next edge resets the core registers, the nine pipeline
+                                 stages included
+ring_clk        3       30 ns    The ring synchronizer's two flops take the falling pin, and
+                                 the next edge resets the ring registers
+clk, ring_clk   2 + 3   32 ns    The core synchronizer's output falls (at most 2 ns). The ring
+                                 side of a node takes it through its own two-stage
+                                 synchronizer and at the next edge abandons the handshake
+                                 with status 1
+==============  ======  =======  ============================================================
 
-The longest step takes 3 ``ring_clk`` cycles, and the fourth is margin. The
-core side of the handshake does not set the length, because a node raises a new
-request only after the acknowledge of the previous one has fallen.
+The longest step takes about 32 ns, which leaves 8 ns of the 40 ns as margin.
+A pin held low for 40 ns is sampled low by the first flop at no fewer than
+three ``ring_clk`` edges, even if the first sample goes metastable, so the
+ring registers see the reset at three or more edges where one is enough. The
+core side of the handshake does not set the length, because a node raises a
+new request only after the acknowledge of the previous one has fallen.
 
 5.3 Scan and clock gating
 -------------------------
 
-All flops outside the synchronizers are scan flops, and the chains are given
+All flops outside the crossing synchronizers (``atu_sync``) are scan flops,
+the reset synchronizers' flops included, and the chains are given
 in the interface specification, section 11. Chains 0 to 6 hold ``clk``
 registers and chain 7 holds ``ring_clk`` registers, so no chain mixes the
 clocks, and no chain ends on the first stage of a synchronizer. Clock gates are
@@ -433,8 +485,9 @@ Outline                      about 107 x 115 um (12,305 um2)      2:1, about 470
 ===========================  ===================================  ===================================
 
 The row of four partitions with three 10 um channels is 458 um long, which
-leaves 6 um at each end of the die. The row lies 3 um below the north edge, so
-the band under it is 117 um deep. Taps and clock and repair buffers are not in
+leaves 6 um at each end of the die. This estimate puts the row 3 um below the
+north edge, so the band under it is 117 um deep. The laid-out row lies
+8.046 um below it (section 6.3). Taps and clock and repair buffers are not in
 these estimates. The outlines are set again from the first synthesis with them
 included, and the floorplan description gives the sizes then used.
 
@@ -464,7 +517,7 @@ The placement of the macros, logic and pins is listed below.
 Item                   Placement
 =====================  ===========================================================
 Die                    2:1 rectangle, partitions in a row along the north edge,
-                       3 um from it, filter in the south band
+                       8.046 um below it, filter in the south band
 Channels               10 um between partitions, at most 12 um
 Partition SRAMs        two on the west core edge and two on the east, flush with
                        the edge, pin edges facing the centre
@@ -588,17 +641,20 @@ Shared headers      each header is to a shared segment with probability 1/2
 Shared lines        drawn at random over all four lanes from a footprint that
                     fits the filter (for example 1,024 lines in its 2,048
                     entries)
-Request classes     reads, exclusive reads, evicts and writebacks, as the cache
-                    state of each host allows (mix given in the testbench
-                    description)
+Request classes     by the host's state of the line: a line in I is read with
+                    RD_SHARED (85%) or RD_OWN (15%), a line in S is evicted,
+                    a line in E is written (which makes it M) or evicted with
+                    equal chance, and a line in M is written back
 BISnp answer        16 cycles
 Length              at least 4,000 cycles after warm-up
 Figure              ``translations_per_cycle``, the headers sent on the four
                     crossbar ports per cycle, at least 3.96
 ==================  ==========================================================
 
-A second run with a footprint larger than the filter records the same figure
-under victim evictions, without a goal.
+The goal applies to this mix. Exclusive reads cost throughput, and with
+30% of the reads from I exclusive the figure falls to about 3.76. A second
+run with a footprint larger than the filter records the same figure under
+victim evictions, without a goal.
 
 11 Sign-off targets
 ===================

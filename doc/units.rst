@@ -66,8 +66,9 @@ write mask is all ones.
 instantiates ``ICGx1_ASAP7_75t_R``. ``atu_sync`` has a ``WIDTH`` parameter,
 ``clk``, ``rst_n``, ``d`` and ``q``, two stages, cleared asynchronously by
 ``rst_n``. ``atu_reset_sync`` has ``clk``, ``rst_n_in``, ``scan_mode`` and
-``rst_n_out``: assertion is asynchronous, release follows two ``clk``
-edges, and ``scan_mode`` passes ``rst_n_in`` straight through.
+``rst_n_out``. Two plain flops of ``clk`` sample ``rst_n_in``, so
+``rst_n_out`` asserts and releases at a ``clk`` edge, two edges after the
+pin, and ``scan_mode`` passes ``rst_n_in`` straight through.
 
 2.4 Ring node
 -------------
