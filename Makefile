@@ -226,8 +226,7 @@ endif
 all:
 	$(MAKE) LEVEL=atu_port gds views
 	$(MAKE) LEVEL=atu_slice gds picture
-	$(MAKE) ECO=eco1 LEVEL=atu_port gds views eco-picture
-	$(MAKE) ECO=eco1 LEVEL=atu_slice gds
+	$(MAKE) TREE=r13 all
 	$(MAKE) GRADE=1100 all
 
 tech:      $(TECH_FILES)
@@ -270,14 +269,6 @@ bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
 	taskset -c $(BENCH_CPUS) signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/ci/bench/$* -j $(BENCH_JOBS)
 
-# The ECO's benches on its patched sources; its mutants and coverage are
-# judged by the whole runs.
-ECO_BENCH_CHECKS ?= lock,design,bench
-
-$(addprefix bench-eco1-,$(LEVELS)): bench-eco1-%:
-	$(MAKE) ECO=eco1 eco-src
-	taskset -c $(BENCH_CPUS) signoff run signoff/$*_eco1.toml --only $(ECO_BENCH_CHECKS) --out build/ci/bench/$*_eco1 -j $(BENCH_JOBS)
-
 # The partition is judged on its placed layout, the top on its netlist with
 # the partition's views from that layout, so that paths through it count.
 early: $(addprefix early-,$(LEVELS))
@@ -299,14 +290,14 @@ model:
 	@echo "model: model/murphi/model.mk is missing"; exit 1
 endif
 
-# What CI runs: the benches on most of the machine and, beside them, the
-# 1.1 GHz grade's partition through placement with its checks, its
-# equivalence and the early sign-off of both grade levels. Within a lane the
-# steps run one after another; a step that fails does not stop the others,
-# and the last line counts them.
-CI_BENCH_STEPS  := bench-atu_port bench-atu_slice bench-eco1-atu_port bench-eco1-atu_slice GRADE=1100,design
-CI_LAYOUT_STEPS := GRADE=1100,LEVEL=atu_port,place-check GRADE=1100,LEVEL=atu_port,equiv-place \
-                   GRADE=1100,early-atu_port GRADE=1100,early-atu_slice GRADE=1100,LEVEL=atu_port,check-floorplan
+# What CI runs: release 1.3's benches, coverage, mutants and reset edge
+# test on most of the machine and, beside them, its partition through
+# placement with its checks, its equivalence and the early sign-off of both
+# levels. Within a lane the steps run one after another; a step that fails
+# does not stop the others, and the last line counts them.
+CI_BENCH_STEPS  := TREE=r13,bench TREE=r13,reset-edge GRADE=1100,design
+CI_LAYOUT_STEPS := TREE=r13,LEVEL=atu_port,place-check TREE=r13,LEVEL=atu_port,equiv-place \
+                   TREE=r13,early-atu_port TREE=r13,early-atu_slice TREE=r13,LEVEL=atu_port,check-floorplan
 
 # $(call ci_lane,STEPS,ENV,RESULT) runs the steps with the variables ENV and
 # writes a line for each step to RESULT.
@@ -365,19 +356,10 @@ signoff-full:
 	$(SIGNOFF_PIN) signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT)_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Every step runs; the target fails at the end if any step failed.
-# make signoff-1.1 builds release 1.1: the released layouts, ECO 1 on them,
-# the whole runs of both ECO configurations, the own checks on the ECO
-# layouts and the hand-off views. make signoff-1.0 signs off release 1.0
-# alone.
+# make signoff-1.0 signs off release 1.0 alone.
 SIGNOFF_STEPS_1.0 := LEVEL=atu_port,views LEVEL=atu_port,signoff-full LEVEL=atu_slice,signoff-full \
                      clock-check flat-timing scan-shift four-state correlation \
                      LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan handoff
-
-SIGNOFF_STEPS_1.1 := LEVEL=atu_port,views LEVEL=atu_slice,gds \
-                     ECO=eco1,LEVEL=atu_port,views ECO=eco1,LEVEL=atu_slice,gds \
-                     ECO=eco1,LEVEL=atu_port,signoff-full ECO=eco1,LEVEL=atu_slice,signoff-full \
-                     ECO=eco1,clock-check ECO=eco1,flat-timing ECO=eco1,scan-shift ECO=eco1,four-state \
-                     ECO=eco1,LEVEL=atu_port,check-floorplan LEVEL=atu_slice,check-floorplan ECO=eco1,handoff
 
 define signoff_steps
 	@mkdir -p build/signoff_steps; failed=0; \
@@ -393,24 +375,44 @@ define signoff_steps
 	test $$failed -eq 0
 endef
 
-# make signoff builds release 1.2, the 1.1 GHz grade, from RTL: both levels
-# to GDS with release 1.0's pins and top floorplan beside them, both whole
-# runs, the own checks on the grade's layouts and the grade's hand-off.
+# make signoff builds release 1.3 from RTL: both levels to GDS with release
+# 1.0's pins and top floorplan beside them, both whole runs, the own checks
+# on its layouts, the reset edge test and the hand-off. make signoff-1.2
+# does the same for the 1.1 GHz grade.
+SIGNOFF_STEPS_1.3 := TREE=r13,LEVEL=atu_port,views TREE=r13,LEVEL=atu_slice,gds \
+                     TREE=r13,LEVEL=atu_port,signoff-full TREE=r13,LEVEL=atu_slice,signoff-full \
+                     TREE=r13,clock-check TREE=r13,flat-timing TREE=r13,scan-shift TREE=r13,four-state \
+                     TREE=r13,correlation TREE=r13,LEVEL=atu_port,check-floorplan \
+                     TREE=r13,LEVEL=atu_slice,check-floorplan TREE=r13,reset-edge TREE=r13,handoff
+
 SIGNOFF_STEPS_1.2 := GRADE=1100,LEVEL=atu_port,views GRADE=1100,LEVEL=atu_slice,gds \
                      GRADE=1100,LEVEL=atu_port,signoff-full GRADE=1100,LEVEL=atu_slice,signoff-full \
                      GRADE=1100,clock-check GRADE=1100,flat-timing GRADE=1100,scan-shift GRADE=1100,four-state \
                      GRADE=1100,correlation GRADE=1100,LEVEL=atu_port,check-floorplan \
                      GRADE=1100,LEVEL=atu_slice,check-floorplan GRADE=1100,handoff
 
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.2
 signoff:
-	$(call signoff_steps,$(SIGNOFF_STEPS_1.2))
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.3))
 
-signoff-1.1:
-	$(call signoff_steps,$(SIGNOFF_STEPS_1.1))
+signoff-1.2:
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.2))
 
 signoff-1.0:
 	$(call signoff_steps,$(SIGNOFF_STEPS_1.0))
+
+# ----------------------------------------------------------------------------
+# Reset edge test
+# ----------------------------------------------------------------------------
+
+# The reset pins of the slice fall and rise between clock edges, and every
+# reset synchronizer's output, at both levels and in both domains, must
+# change only at a rising edge of its own clock.
+.PHONY: reset-edge
+reset-edge:
+	@mkdir -p build/checks/reset_edge
+	$(call simulate,tests/reset_edge.f,reset_edge_tb,build/checks/reset_edge/reset_edge.log)
+	@grep '^reset_edge:' build/checks/reset_edge/reset_edge.log
 
 # ----------------------------------------------------------------------------
 # Equivalent mutants

@@ -617,10 +617,10 @@ While the core domain is in reset, its ready and valid outputs are low. The
 partition holds its eight handshake outputs (``req_ready``, ``birsp_ready``,
 ``sf_snp_ready``, ``cpl_valid``, ``bisnp_valid``, ``xbar_valid``,
 ``sf_req_valid`` and ``sf_rsp_valid``) low from the moment ``rst_n`` falls
-until its core registers have left reset. A header that
-the partition's registers take in the two edges before they are reset is
-lost with the rest of the traffic in flight, since no output shows a
-transfer in that time.
+until its core registers have left reset. Its registers still run for the
+two edges before they are reset, and what they hold then is dropped with the
+rest of the traffic in flight. No transfer is seen at the ports in that time,
+because every ready and valid output is already low.
 
 A core reset during a ring access to the segment table or to a register
 either lets the write that is already under way complete with the address

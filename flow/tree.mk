@@ -29,7 +29,7 @@ endif
 TREE_RELEASED := Makefile design.json .ci/place_checks.tcl \
                   $(wildcard designs/*.json rtl/*.sv tb/*.sv tb/*.f tb/unit/*.sv tests/cases/* sim/*.sv model/*.py \
                              constraints/*.sdc flow/*.tcl flow/*.py flow/*.mk flow/tech/* flow/settings/*.tcl \
-                             checks/*.tcl checks/*.py tests/*.sv tools/*.tcl tools/*.mk tools/*.py)
+                             checks/*.tcl checks/*.py tests/*.sv tests/*.f tools/*.tcl tools/*.mk tools/*.py)
 TREE_PATCHES  := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/$(TREE)/*.patch))
 TREE_OWN      := $(wildcard constraints/$(TREE)/* flow/settings/$(TREE)/* flow/$(TREE)/*)
 
@@ -103,6 +103,17 @@ design: $(TREE_DIR)/.done
 	$(foreach level,atu_port atu_slice,taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(level)_$(TREE).toml \
 	  --only lock,design --out build/ci/design/$(level)_$(TREE) -j $(SIGNOFF_JOBS) &&) true
 
+# The sign-off command's function checks of both levels, which need only the
+# sources
+TREE_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_CPUS        ?= 0-11
+BENCH_JOBS        ?= 12
+
+.PHONY: bench
+bench: $(TREE_DIR)/.done
+	$(foreach level,atu_port atu_slice,taskset -c $(BENCH_CPUS) signoff run signoff/$(level)_$(TREE).toml \
+	  --only $(TREE_BENCH_CHECKS) --out build/ci/bench/$(level)_$(TREE) -j $(BENCH_JOBS) &&) true
+
 # Early sign-off: the partition on its placed layout, the top on its netlist
 # with the partition's views, so that paths through it count.
 .PHONY: early early-atu_port early-atu_slice
@@ -123,7 +134,7 @@ early-atu_slice: $(TREE_DIR)/.done released-pins
 # Every other goal runs in the tree
 # ----------------------------------------------------------------------------
 
-TREE_GOALS := $(filter-out all tree signoff-quick signoff-full frozen-start design early early-atu_port early-atu_slice,$(MAKECMDGOALS))
+TREE_GOALS := $(filter-out all tree bench signoff-quick signoff-full frozen-start design early early-atu_port early-atu_slice,$(MAKECMDGOALS))
 
 # Both levels to GDS, the partition's views and the top's picture
 .PHONY: all

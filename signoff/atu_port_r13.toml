@@ -152,3 +152,14 @@ reason = "bits that the interface specification (sections 4.1 and 4.6) defines a
 start  = "build/atu_port/2_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 drops into the place of releases 1.0 and 1.1; only the partition's outline and pins are held"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# A private header that follows a parked WRITEBACK is no longer exempt from
+# the latency check, so a delay of such a header must fail the bench.
+[[fault]]
+patch = "tests/faults/private_delay.patch"
+build = "make TREE=r13 tree"
+fails = "bench"

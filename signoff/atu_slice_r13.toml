@@ -156,3 +156,17 @@ workload = "test=workload +ring_at_speed"
 start  = "build/atu_slice/2_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 drops into the place of releases 1.0 and 1.1; only the slice's outline and pins are held"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Without release 1.3's synchronizers the reset of the registers falls
+# between clock edges, which the reset edge test must catch. The Makefile
+# pins its tools to CPUS, so the command hands it the cores that sign-off
+# itself was given.
+[[fault]]
+name    = "reset_between_edges"
+build   = "rm eco/r13/1_rtl.patch && make TREE=r13 tree"
+command = 'make TREE=r13 reset-edge CPUS="$(taskset -pc $$ | sed "s/.*: //")"'
+says    = "reset_edge: FAIL"
