@@ -73,7 +73,8 @@
       "+test=reset",
       "+test=workload",
       "+test=slow_core",
-      "+test=lock"
+      "+test=lock",
+      "+test=parked_writeback"
     ]
   },
   "spec": "doc/spec.rst",

@@ -115,8 +115,25 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n", "ring_rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_ring_reset_sync.stage1"]
 modes  = ["func"]
 reason = "each reset pin is sampled by the two-flop reset synchronizer of its domain, whose second flop resets the registers at a clock edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_ring_node.u_request_sync.*", "u_ring_node.u_ack_sync.*", "u_ring_node.u_core_reset_sync.*"]
+modes  = ["func"]
+reason = "the synchronized reset of each domain clears the ring node's two-flop crossing synchronizers"
+
+# Synthesis merges each synchronizer's scan bypass into the gates that apply
+# the reset to the registers, where the case value of scan_mode no longer
+# shows that the pin's own path is blocked.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "scan_mode is 0 in func, which blocks the reset pins' path around the reset synchronizers to the registers' reset logic"
 
 [[crossing]]
 scheme = "other"

@@ -1,5 +1,5 @@
 diff --git a/tb/atu_port_tb.sv b/tb/atu_port_tb.sv
-index cd425e3..f4edfe1 100644
+index cd425e3..8de9caa 100644
 --- a/tb/atu_port_tb.sv
 +++ b/tb/atu_port_tb.sv
 @@ -25,8 +25,8 @@ module atu_port_tb;
@@ -13,8 +13,152 @@ index cd425e3..f4edfe1 100644
    initial begin
      rst_n      = 1'b1;
      ring_rst_n = 1'b1;
+@@ -1807,7 +1807,7 @@ module atu_port_tb;
+     int completed;
+ 
+     // The model's sequences, each block after a core reset of its own
+-    run_vectors("build/eco1/src/tests/cases/lock.hex");
++    run_vectors("build/r13/tests/cases/lock.hex");
+ 
+     // The last block leaves decoders 0, 1 and 4 locked, so configure_base
+     // fails unless the core reset clears them.
+@@ -1895,6 +1895,106 @@ module atu_port_tb;
+     wait_quiet(5000, "lock");
+   endtask
+ 
++  // ---------------------------------------------------------------------------
++  // Run: parked_writeback
++  // ---------------------------------------------------------------------------
++
++  // READ_LIMIT reads and two writebacks fill the buffer with no answers, and
++  // a third writeback waits at stage 8 with private headers behind it. One
++  // read is granted, which frees the entry that parks the writeback. The
++  // other answers stay held while private headers flow at full rate, so
++  // those accepted after the parking meet no contention and must leave
++  // within the latency limit.
++  localparam int PARKED_STRETCH = 60;
++  localparam int PARKED_CHECKED = 30;
++
++  task automatic run_parked_writeback();
++    logic [51:0]  hpa;
++    logic [127:0] released;
++    int           sent;
++    int           grants;
++    int           checked;
++    int           waited;
++
++    configure_base();
++    wait_quiet(1000, "parked writeback set-up");
++    retry_percent           = 0;
++    writeback_retry_percent = 0;
++
++    // Buffer full, no answers
++    answers_held = 1;
++    for (int k = 0; k < READ_LIMIT + 2; k++) begin
++      hpa = {SHARED_BASE, 28'h0} + 52'(k) * 52'h240 + 52'h1A0000;
++      directed.push_back(make_request(random_header(hpa, k < READ_LIMIT ? OP_RD_SHARED : OP_WRITEBACK)));
++    end
++    wait_cycles(80);
++    if (buffer_count() != BUFFER_SIZE || answers.size() != BUFFER_SIZE) begin
++      fail($sformatf("parked writeback: %0d entries used and %0d answers due, expected %0d", buffer_count(),
++                     answers.size(), BUFFER_SIZE));
++    end
++
++    // Writeback waiting for an entry, private headers behind it
++    sent = requests_seen;
++    directed.push_back(make_request(random_header({SHARED_BASE, 28'h0} + 52'h1F0000, OP_WRITEBACK)));
++    for (int k = 0; k < 4; k++) begin
++      directed.push_back(make_request(random_header({PRIVATE_BASE, 28'h0} + 52'(k) * 52'h1000, OP_RD_SHARED)));
++    end
++    wait_cycles(40);
++    if (requests_seen != sent || directed.size() != 0) begin
++      fail("parked writeback: writeback sent to the filter with no free buffer entry");
++    end
++
++    // One grant parks the writeback
++    released = oldest_shared(0);
++    foreach (answers[a]) begin
++      answers[a].held  = buffer_owner[answers[a].tag] != released[71:56];
++      answers[a].retry = 0;
++    end
++    grants       = grants_sent;
++    answers_held = 0;
++    waited       = 0;
++    while (grants_sent == grants && waited < 40) begin
++      @(posedge clk);
++      waited++;
++    end
++    answers_held = 1;
++    waited       = 0;
++    while (requests_seen == sent && waited < 40) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (grants_sent != grants + 1 || requests_seen != sent + 1) begin
++      fail($sformatf("parked writeback: %0d grants and %0d requests after the release, expected 1 and 1",
++                     grants_sent - grants, requests_seen - sent));
++    end
++
++    // Private headers at full rate, no shared departure
++    mode           = MODE_MIXED;
++    shared_percent = 0;
++    checked        = u_check.latency_checked;
++    wait_cycles(PARKED_STRETCH);
++    mode    = MODE_OFF;
++    wait_cycles(20);
++    checked = u_check.latency_checked - checked;
++    note($sformatf("parked writeback: %0d private headers checked behind the parked writeback", checked));
++    if (checked < PARKED_CHECKED) begin
++      fail($sformatf("parked writeback: only %0d private headers checked, expected %0d or more", checked,
++                     PARKED_CHECKED));
++    end
++    if (grants_sent != grants + 1) begin
++      fail("parked writeback: a held answer was granted during the private headers");
++    end
++
++    // Drain
++    foreach (answers[a]) begin
++      answers[a].held = 0;
++    end
++    answers_held   = 0;
++    shared_percent = 50;
++    retry_percent  = 15;
++    wait_quiet(4000, "parked writeback");
++  endtask
++
+   // ---------------------------------------------------------------------------
+   // Run: workload
+   // ---------------------------------------------------------------------------
+@@ -1946,16 +2046,17 @@ module atu_port_tb;
+     join_none
+     power_on();
+     case (test)
+-      "interleave":   run_interleave();
+-      "errors":       run_errors();
+-      "ring":         run_ring();
+-      "shared":       run_shared();
+-      "backpressure": run_backpressure();
+-      "reset":        run_reset();
+-      "workload":     run_workload();
+-      "slow_core":    run_slow_core();
+-      "lock":         run_lock();
+-      default:        fail($sformatf("unknown test %s", test));
++      "interleave":       run_interleave();
++      "errors":           run_errors();
++      "ring":             run_ring();
++      "shared":           run_shared();
++      "backpressure":     run_backpressure();
++      "reset":            run_reset();
++      "workload":         run_workload();
++      "slow_core":        run_slow_core();
++      "lock":             run_lock();
++      "parked_writeback": run_parked_writeback();
++      default:            fail($sformatf("unknown test %s", test));
+     endcase
+     finish_run();
+   end
 diff --git a/tb/atu_slice_tb.sv b/tb/atu_slice_tb.sv
-index 4ae1fc3..532619e 100644
+index 4ae1fc3..7d92fa9 100644
 --- a/tb/atu_slice_tb.sv
 +++ b/tb/atu_slice_tb.sv
 @@ -27,8 +27,8 @@ module atu_slice_tb;
@@ -28,6 +172,15 @@ index 4ae1fc3..532619e 100644
    initial begin
      rst_n      = 1'b1;
      ring_rst_n = 1'b1;
+@@ -1614,7 +1614,7 @@ module atu_slice_tb;
+ 
+     // Decoder lock on port 1 from the model's vectors. Decoders 8 to 13 stay
+     // committed, three of them locked, in ranges that no later header reaches.
+-    run_vectors("build/eco1/src/tests/cases/lock.hex", 4'b0010);
++    run_vectors("build/r13/tests/cases/lock.hex", 4'b0010);
+ 
+     configure_base();
+     ring_fast();
 diff --git a/tb/atu_tb_port_check.sv b/tb/atu_tb_port_check.sv
 index 503af2a..6ba75e2 100644
 --- a/tb/atu_tb_port_check.sv
