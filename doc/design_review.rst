@@ -20,8 +20,10 @@ worked through ECO 1, the decoder lock of release 1.1, and counted cones in
 the synthesized netlist of release 1.0. It found ECO1-1 to ECO1-4. A fifth
 review worked through the 1.1 GHz speed grade of release 1.2 against the
 released constraints, sign-off configurations, limits, Makefile, and flow and
-check scripts, and found SG-1 to SG-5. Each finding is listed below with its
-failing case, its severity, the fix and the test or run that covers it.
+check scripts, and found SG-1 to SG-5. Release 1.3 answers RS-1 to RS-4,
+found in release 1.1 by tracing the reset path, the latency check of the
+testbench and the documents. Each finding is listed below with its failing
+case, its severity, the fix and the test or run that covers it.
 
 Runs named without a prefix belong to the top-level testbench, and partition
 runs to the partition testbench. ``filter_messages`` and ``filter_lane`` are
@@ -424,3 +426,58 @@ until its run passes, and the status column records the result.
        planted wrong select
      - not needed: both levels closed on release 1.1's RTL, and the grade
        has no RTL patch, so the proof was not built
+   * - RS-1 Reset between edges
+     - The reset synchronizer cleared its output asynchronously, and the
+       registers take it as a synchronous reset, each after its own delay on
+       the reset net. One edge could find some registers reset and others
+       not: a core reset during a table write could write the codeword of
+       entry 0x3FD into entry 0, and a ring reset could raise a one-cycle
+       request with a cleared address and data, which writes a core register
+       that software never wrote.
+     - high
+     - Two plain flops of the domain's clock sample each reset pin, at both
+       levels, so every register enters and leaves reset at one edge. The
+       pin still holds the partition's handshake outputs low at once. The
+       reset-length table, the constraints of both modes and the crossing
+       entries describe it (specification, section 5.2; constraints,
+       section 5).
+     - ``make TREE=r13 reset-edge``: the reset pins fall and rise between
+       clock edges, and each of the ten synchronizer outputs must change
+       only at a rising edge of its clock. It fails on release 1.1's RTL
+       (240 off-edge changes) and is the top's planted fault
+       ``reset_between_edges``
+     - passed: 240 falls and 250 rises, 0 off-edge changes
+   * - RS-2 Latency exemption
+     - While a WRITEBACK that found the shared buffer full was outstanding,
+       the latency check of the testbench skipped every private header,
+       those ahead of it and those after its parking included, until 12
+       cycles after it had left. A design that delays them passed.
+     - medium
+     - Only private headers accepted behind such a WRITEBACK before it is
+       parked are exempt (interface specification, section 5.4), and the
+       partition run ``parked_writeback`` keeps private headers flowing after
+       the parking with no shared departure.
+     - ``parked_writeback`` (51 headers checked, worst 8 cycles), and the
+       planted fault ``tests/faults/private_delay.patch``, which fails it
+       with waits of up to 28 cycles and raised no latency failure under
+       the wider exemption
+     - passed
+   * - RS-3 Specification gaps
+     - Ten points had to be guessed: what a core reset clears of the
+       decoders and windows, the ring edges around a ring reset, the
+       workload mix, status 1, reads of 0x0800 + i, writes to counters,
+       error counts for BAD_OPCODE headers, the hop of a response, two
+       statements of the latency condition and the partition row's place.
+     - low
+     - Each is stated where a reader looks for it.
+     - document
+     - fixed
+   * - RS-4 Lock data of the benches
+     - The lock runs of the ECO configurations and of the grade read
+       ``lock.hex`` from ECO 1's patched copy (``build/eco1/src``), which
+       only an ECO build makes. In a clean checkout without it the lock run
+       fails.
+     - low
+     - Release 1.3's benches read it from their own tree.
+     - the lock runs of both levels in a clean clone (CI)
+     - fixed in release 1.3; the grade's benches still read ECO 1's copy

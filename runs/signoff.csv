@@ -44,6 +44,21 @@ atu_port_eco1,setup_slack_ns,0.057369
 atu_port_eco1,synth_cells,26344
 atu_port_eco1,timed_endpoints,36124
 atu_port_eco1,wire_length_um,260805
+atu_port_r13,bench_cycles,11306
+atu_port_r13,bench_port_translations_per_cycle,0.999
+atu_port_r13,cell_area_um2,5751.59
+atu_port_r13,core_area_um2,15819
+atu_port_r13,die_area_um2,16367.4
+atu_port_r13,excepted_endpoints,3166
+atu_port_r13,exceptions,16
+atu_port_r13,hold_slack_ns,0.012115
+atu_port_r13,max_delays_ns,6
+atu_port_r13,period_ns,1
+atu_port_r13,power_mw,35.9773
+atu_port_r13,setup_slack_ns,0.033905
+atu_port_r13,synth_cells,26322
+atu_port_r13,timed_endpoints,36129
+atu_port_r13,wire_length_um,262099
 atu_slice,bench_cycles,9787
 atu_slice,bench_translations_per_cycle,3.992
 atu_slice,bench_translations_per_cycle_overflow,2.698
