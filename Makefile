@@ -314,7 +314,9 @@ define ci_lane
 endef
 
 ci:
-	@mkdir -p build/ci; rm -f build/ci/lane_bench.txt build/ci/lane_layout.txt; \
+	@mkdir -p build/ci; rm -f build/ci/lane_bench.txt build/ci/lane_layout.txt
+	@$(MAKE) --no-print-directory TREE=r13 tree > build/ci/tree.log 2>&1 || { tail -15 build/ci/tree.log; exit 1; }
+	@\
 	{ $(call ci_lane,$(CI_BENCH_STEPS),BENCH_CPUS=0-10 BENCH_JOBS=11,build/ci/lane_bench.txt); } & \
 	{ $(call ci_lane,$(CI_LAYOUT_STEPS),CPUS=11-14 THREADS=4,build/ci/lane_layout.txt); } & \
 	wait; \

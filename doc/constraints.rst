@@ -199,11 +199,17 @@ clock edge, which is an ordinary register path timed within its clock. In
 ``shift``, ``scan_mode`` passes the pins around the synchronizers straight to
 the registers' reset logic, within the same 5000 ps bound.
 
-The sign-off configuration lists the reset pins in ``func`` as inputs of a
-two-flop synchronizer, with the reason that each reset pin is sampled by the
-two-flop reset synchronizer of its domain, whose second flop resets the
-registers at a clock edge. In ``shift`` it lists them under the scheme
-``other``, because ``scan_mode`` passes the pins straight through.
+The sign-off configuration lists the reset crossings of ``func`` in three
+entries, as the netlist has them. The pins are inputs of the two-flop reset
+synchronizers (scheme ``synchroniser``, to their first flops). The
+synchronized reset clears the ring nodes' two-flop crossing synchronizers
+(scheme ``reset``). Synthesis merges each synchronizer's scan bypass into the
+gates that apply the reset to the registers, where the case value of
+``scan_mode`` no longer blocks the pins' arcs, so the remaining arcs from the
+pins are listed under the scheme ``other``, with the reason that
+``scan_mode`` is 0 in ``func``. The sign-off command prints that entry as not
+verified. In ``shift`` it lists the pins under ``other`` too, because
+``scan_mode`` passes them straight through.
 
 These are the reset constraints of release 1.3, which carries release 1.0's
 sources with ECO 1's decoder lock and this reset synchronizer, laid out

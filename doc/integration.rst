@@ -519,33 +519,34 @@ at TT, in which each partition counts with the 35.9 mW of its own run.
 =======
 
 Every register outside the clock-domain synchronizers (``atu_sync``) is a
-scan flop (SDFH), the reset synchronizers' flops included. The slice has 8 chains, listed below. Chain c runs from
-``scan_in[c]`` through partitions 0 to 3 and then the top's own registers to
-``scan_out[c]``. Each flop drives the next from QN, so a chain of odd length
-returns the shifted-in data inverted.
+scan flop (SDFH), the reset synchronizers' flops included. The slice has 8
+chains, listed below. Chain c runs from ``scan_in[c]`` through partitions 0
+to 3 and then the top's own registers to ``scan_out[c]``. Each flop drives
+the next from QN, so a chain of odd length returns the shifted-in data
+inverted.
 
 =====  ========  =============  =========  ========  ========
 Chain  Clock     Per partition  Top's own  Slice     Inverts
 =====  ========  =============  =========  ========  ========
-0      clk       1,203          1,157      5,969     yes
-1      clk       1,204          1,157      5,973     yes
-2      clk       1,204          1,158      5,974     no
-3      clk       1,204          1,157      5,973     yes
-4      clk       1,220          1,158      6,038     no
-5      clk       1,204          1,157      5,973     yes
-6      clk       1,204          1,158      5,974     no
-7      ring_clk  175            175        875       yes
+0      clk       1,206          1,157      5,981     yes
+1      clk       1,206          1,158      5,982     no
+2      clk       1,207          1,158      5,986     no
+3      clk       1,206          1,157      5,981     yes
+4      clk       1,207          1,158      5,986     no
+5      clk       1,206          1,158      5,982     no
+6      clk       1,207          1,158      5,986     no
+7      ring_clk  177            177        885       yes
 =====  ========  =============  =========  ========  ========
 
-The table gives release 1.1, in which chain 4 holds the 16 lock registers
-of each partition. In release 1.0 it held 1,204 flops per partition and
-5,974 at the slice.
+The table gives release 1.3, whose layouts stitch the chains afresh by
+location. Release 1.1 had 1,203 to 1,220 flops a chain per partition and
+175 on chain 7, and release 1.0 had 5,969 to 5,974 at the slice.
 
-Source: chain files of the layouts (``build/eco1/atu_port/eco.chains``,
-``build/atu_slice/4_place.chains``) and the project's shift simulation of
-the final netlists (``build/checks/eco1/atu_port/scan_shift.log``,
-``build/checks/eco1/atu_slice/scan_shift.log``), which returned its pattern
-on every chain.
+Source: chain files of release 1.3's layouts
+(``build/r13/build/atu_port/4_place.chains``,
+``build/r13/build/atu_slice/4_place.chains``) and the project's shift
+simulation of the final netlists (``make TREE=r13 scan-shift``), which
+returned its pattern on every chain.
 
 The modes are set by the two test inputs, as listed below.
 
@@ -642,7 +643,7 @@ Release 1.1 is commit ``083e75e``. Its release run R2 rebuilt release 1.0
 and the ECO from a clean clone and gave SIGNOFF PASS on both ECO
 configurations with the release bars (``runs/release_1_1.rst``).
 
-``make ECO=eco1 handoff`` gathers the views of release 1.1 into
+At that commit, ``make ECO=eco1 handoff`` gathers the views of release 1.1 into
 ``build/handoff_eco1`` with a manifest, the same files as section 2: the
 patched partition's netlists, SPEF, GDS, LEF and Liberty, and the top's
 netlists, SPEF and constraints of release 1.0 with its GDS merged again. The manifest of R2's
