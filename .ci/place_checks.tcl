@@ -88,6 +88,20 @@ foreach line [split $setup_report "\n"] {
   if {[string match "*missing set_input_delay*" $listing] && $name in $asynchronous_inputs} {
     continue
   }
+
+  # A reset synchronizer's first flop samples its pin with no clock relation,
+  # bounded only by the pin's maximum delay, so an endpoint fed by nothing
+  # but asynchronous inputs is no gap.
+  if {[string match "*unconstrained endpoints*" $listing]} {
+    set starts {}
+    foreach start [get_fanin -to [get_pins $name] -flat -startpoints_only] {
+      lappend starts [get_full_name $start]
+    }
+    set others [lmap start $starts {expr {$start in $asynchronous_inputs ? [continue] : $start}}]
+    if {[llength $starts] > 0 && [llength $others] == 0} {
+      continue
+    }
+  }
   dict lappend named $listing $name
 }
 dict for {listing names} $named {
