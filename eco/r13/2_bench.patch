@@ -158,21 +158,33 @@ index cd425e3..8de9caa 100644
      finish_run();
    end
 diff --git a/tb/atu_slice_tb.sv b/tb/atu_slice_tb.sv
-index 4ae1fc3..7d92fa9 100644
+index 4ae1fc3..2aea661 100644
 --- a/tb/atu_slice_tb.sv
 +++ b/tb/atu_slice_tb.sv
-@@ -27,8 +27,8 @@ module atu_slice_tb;
+@@ -27,9 +27,12 @@ module atu_slice_tb;
    int     since_release;
  
    // Both resets start high and fall 100 ps later, before the first clock
 -  // edge: the reset synchronizers clear on that falling edge, whatever state
 -  // their registers start in, as the level-sensitive clear does in silicon.
 +  // edge, and the reset synchronizers take them at the next clock edges,
-+  // whatever state their flops start in.
++  // whatever state their flops start in. Until then the registers behind
++  // them hold their power-up values, so the design's assertions stay off
++  // until the power-up reset has acted.
    initial begin
++    $assertoff(0, dut);
      rst_n      = 1'b1;
      ring_rst_n = 1'b1;
-@@ -1614,7 +1614,7 @@ module atu_slice_tb;
+     #0.1;
+@@ -1137,6 +1140,7 @@ module atu_slice_tb;
+ 
+   task automatic power_on();
+     repeat (6) @(posedge ring_clk);
++    $asserton(0, dut);
+     #(1.3);
+     ring_rst_n = 1'b1;
+     rst_n      = 1'b1;
+@@ -1614,7 +1618,7 @@ module atu_slice_tb;
  
      // Decoder lock on port 1 from the model's vectors. Decoders 8 to 13 stay
      // committed, three of them locked, in ranges that no later header reaches.
