@@ -50,8 +50,8 @@ FLOW_HELPERS = $(sort $(filter-out flow/%_floorplan.tcl flow/%_pdn.tcl flow/%_pl
 # whatever the inputs' dates.
 define stamp
 	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo '$3'; } | sha256sum > $1.new
-	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+	@new=$1.new.$$$$; { sha256sum $2; echo '$3'; } | sha256sum > $$new; \
+	if cmp -s $$new $1; then rm $$new; else mv $$new $1; fi
 endef
 
 .DEFAULT_GOAL := all
