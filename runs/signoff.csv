@@ -91,3 +91,19 @@ atu_slice_eco1,setup_slack_ns,0.056744
 atu_slice_eco1,synth_cells,43653
 atu_slice_eco1,timed_endpoints,40286
 atu_slice_eco1,wire_length_um,669953
+atu_slice_r13,bench_cycles,9787
+atu_slice_r13,bench_translations_per_cycle,3.992
+atu_slice_r13,bench_translations_per_cycle_overflow,2.698
+atu_slice_r13,cell_area_um2,8858.05
+atu_slice_r13,core_area_um2,154438
+atu_slice_r13,die_area_um2,156245
+atu_slice_r13,excepted_endpoints,3696
+atu_slice_r13,exceptions,16
+atu_slice_r13,hold_slack_ns,0.01008
+atu_slice_r13,max_delays_ns,6
+atu_slice_r13,period_ns,1
+atu_slice_r13,power_mw,290.182
+atu_slice_r13,setup_slack_ns,0.045872
+atu_slice_r13,synth_cells,43610
+atu_slice_r13,timed_endpoints,40290
+atu_slice_r13,wire_length_um,670423
