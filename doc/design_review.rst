@@ -446,7 +446,8 @@ until its run passes, and the status column records the result.
        only at a rising edge of its clock. It fails on release 1.1's RTL
        (240 off-edge changes) and is the top's planted fault
        ``reset_between_edges``
-     - passed: 240 falls and 250 rises, 0 off-edge changes
+     - passed: 240 falls and 250 rises, 0 off-edge changes; the fault
+       caught in the top's whole run T2 (``runs/release_1_3.rst``)
    * - RS-2 Latency exemption
      - While a WRITEBACK that found the shared buffer full was outstanding,
        the latency check of the testbench skipped every private header,
@@ -461,7 +462,7 @@ until its run passes, and the status column records the result.
        planted fault ``tests/faults/private_delay.patch``, which fails it
        with waits of up to 28 cycles and raised no latency failure under
        the wider exemption
-     - passed
+     - passed; the fault caught in the partition's whole run
    * - RS-3 Specification gaps
      - Ten points had to be guessed: what a core reset clears of the
        decoders and windows, the ring edges around a ring reset, the
@@ -480,4 +481,5 @@ until its run passes, and the status column records the result.
      - low
      - Release 1.3's benches read it from their own tree.
      - the lock runs of both levels in a clean clone (CI)
-     - fixed in release 1.3; the grade's benches still read ECO 1's copy
+     - fixed in release 1.3 (CI passed in a clean clone); the grade's
+       benches still read ECO 1's copy

@@ -730,3 +730,63 @@ Scan inputs         setup       158.8 ps    54.9 ps     -119.6 ps, ``scan_in[7]`
 Source: the grade's views ``build/1100/build/atu_port/atu_port_ss.lib`` and
 release 1.0's ``build/atu_port/atu_port_ss.lib``; the FF views were compared
 the same way and changed less.
+
+15 Release 1.3
+==============
+
+Release 1.3 is release 1.1's function with reset synchronizers that sample
+each reset pin with two plain flops of their domain's clock, so that every
+register of a domain enters and leaves reset at one clock edge (*salekhard-atu
+specification*, section 5.2). Both levels were laid out afresh from RTL at
+1.0 GHz (``make TREE=r13``, *salekhard-atu constraints*, section 5), in
+release 1.0's outlines and with release 1.0's pins. The chip can place it in
+the spot of release 1.0 or 1.1. What differs for the chip is listed below.
+
+=====================  ==============================================================
+Item                   Release 1.3
+=====================  ==============================================================
+Core reset             The registers take the reset at the third ``clk`` edge after
+                       ``rst_n`` falls (the fourth if the first synchronizer flop
+                       goes metastable). The partition's handshake outputs are low
+                       from the moment ``rst_n`` falls, as before
+Ring reset             ``ring_out_valid`` is low from the third ``ring_clk`` edge
+                       after ``ring_rst_n`` falls, two edges later than in release
+                       1.1. Flits are taken from the third edge after it rises, as
+                       before. The minimum reset length stays 40 ns
+Slice outline, pins    Those of release 1.0, held by the top's ``[frozen]`` check
+Partition outline      Those of release 1.0, held by the partition's ``[frozen]``
+and pins               check, so ``atu_port.lef`` keeps its outline and pin shapes
+Scan                   Chains stitched afresh by location (section 11)
+Constraints            Release 1.3's own files in ``constraints/r13``, the same
+                       budgets and clocks as release 1.0
+Partition power        36.0 mW on the workload, against 35.9 mW in release 1.1
+=====================  ==============================================================
+
+The partition's timing views were written again from release 1.3's layout.
+Their largest changes against release 1.0's views at SS are listed below,
+each arc read at 20 ps of transition on clock and data and 5 fF of load
+(``checks/view_arcs.py``). Every arc of release 1.0 is kept, and no arc is
+new.
+
+==================  ==========  ==========  ==========  ===================================
+Group               Check       Release     Release     Largest change
+                                1.0 worst   1.3 worst
+==================  ==========  ==========  ==========  ===================================
+Host inputs         setup       239.7 ps    255.8 ps    -67.3 ps, ``req_valid`` fall
+Host inputs         hold        -2.1 ps     -18.2 ps    -37.5 ps, ``bisnp_ready`` fall
+Host outputs        clk to Q    454.9 ps    431.3 ps    +42.3 ps, ``bisnp_msg[58]`` rise
+``xbar_ready``      setup       31.2 ps     58.6 ps     +36.5 ps, rise
+``xbar_ready``      hold        109.7 ps    79.2 ps     -30.5 ps, rise
+Crossbar outputs    clk to Q    313.9 ps    338.2 ps    +48.3 ps, ``xbar_hdr[8]`` rise
+Filter inputs       setup       187.8 ps    234.7 ps    +72.8 ps, ``sf_snp_msg[43]`` fall
+Filter inputs       hold        82.9 ps     63.3 ps     -53.0 ps, ``sf_req_ready`` fall
+Filter outputs      clk to Q    451.9 ps    434.0 ps    -94.4 ps, ``sf_req_valid`` fall
+Ring inputs         setup       646.7 ps    793.3 ps    +261.0 ps, ``ring_in_data[12]`` rise
+Scan inputs         setup       158.8 ps    50.7 ps     -113.9 ps, ``scan_in[7]`` fall
+Resets              setup       618.8 ps    621.4 ps    -66.0 ps, ``rst_n`` fall
+==================  ==========  ==========  ==========  ===================================
+
+Source: release 1.3's views ``build/r13/build/atu_port/atu_port_ss.lib`` and
+release 1.0's ``build/atu_port/atu_port_ss.lib``; the FF views were not
+compared. ``make TREE=r13 handoff`` gathers release 1.3's hand-off views in
+``build/r13/build/handoff`` with a manifest.

@@ -55,6 +55,8 @@ G3     atu_port   GDS              +10.5     0       +12.2   0         0      --
 G3     atu_slice  GDS              -3.6      --      --      0         0      --       --      grade_1100.rst
 G4     atu_slice  GDS              +17.9     0       +9.6    0         0      --       --      grade_1100.rst
 GP1    atu_port   sign-off         +9.7      0       +8.2    0         0      5,768    54.6    grade_1100.rst
+L1     atu_port   GDS, sign-off    +33.9     0       +12.1   0         0      5,752    54.5    release_1_3.rst
+L1     atu_slice  GDS, sign-off    +45.9     0       +10.1   0         0      8,858    51.3    release_1_3.rst
 =====  =========  ===============  ========  ======  ======  ========  =====  =======  ======  ==========================
 
 P1 to P3 ran with ``DECODERS`` at 8, before the sizing recorded in
@@ -105,6 +107,12 @@ ECO 1 applied (the same partition DEF as E1), and the whole runs of both ECO
 configurations with the release bars, on the top's corrected configuration
 (``release_1_1.rst``). Both gave SIGNOFF PASS, and their figures equal those
 of E1 and E3.
+
+L1 is the first layout of both levels of release 1.3 (reset synchronizers),
+from RTL at 1.0 GHz with the released stage scripts and release 1.0's pins,
+in the folder ``build/r13/build``. Its figures are from the whole runs of
+both levels (the top's second, T2, after the first failed gatesim on a
+power-up window of the bench), recorded in ``signoff.csv``.
 
 G1 to G4 are the layouts of the 1.1 GHz grade (release 1.2), with ``clk``
 at 909 ps. G1's figures are from sign-off's slack check, G2 to G4's from the

@@ -8,20 +8,103 @@ snoop filter for the segments that the hosts share. Release 1.1, made as an
 ECO on release 1.0, adds a lock that holds a decoder against further writes
 until the next core reset. Release 1.2 is a faster grade of release 1.1, the
 same function, outline and slice pins with `clk` at 1.1 GHz (909 ps), laid
-out afresh from RTL. The top level `atu_slice`
-holds four hardened copies of the port partition `atu_port` (four
-`fakeram_256x64` each) in a row along the north edge, and the snoop filter (four
-lanes on sixteen `fakeregfile_128x64`) in the south band.
+out afresh from RTL. Release 1.3 is release 1.1 with reset synchronizers
+that assert and release every register's reset at one clock edge, laid out
+afresh from RTL at 1.0 GHz in release 1.0's outlines and pins. The top level
+`atu_slice` holds four hardened copies of the port partition `atu_port`
+(four `fakeram_256x64` each) in a row along the north edge, and the snoop
+filter (four lanes on sixteen `fakeregfile_128x64`) in the south band.
 
-![Routed top level](doc/figures/atu_slice_final.png)
+![Routed top level](doc/figures/atu_slice_r13_final.png)
 
-The routed top (559.1 x 279.5 um) of release 1.0, drawn from the layout of
-commit `f01f504`, which the release run rebuilt with the same DEF: the four
-partitions along the north edge with the host port buffers in the band above
-them, the crossbar buses running south, the filter and its SRAMs in the south
-band.
+The routed top (559.1 x 279.5 um) of release 1.3, drawn from the layout of
+commit `bd19f91`: the four partitions along the north edge with the host
+port buffers in the band above them, the crossbar buses running south, the
+filter and its SRAMs in the south band.
 
 ## Status
+
+### Release 1.3 (reset synchronizers)
+
+Release 1.3 is release 1.1's function with reset synchronizers that sample
+each reset pin with two plain flops of their domain's clock, at both levels.
+Every register of a domain enters and leaves reset at the same clock edge,
+so a reset in mid-traffic can no longer write a table entry or a register
+that software never wrote (*salekhard-atu specification*, section 5.2). The
+partition's handshake outputs are still held low from the moment `rst_n`
+falls. The testbench's latency check exempts only the headers that a
+WRITEBACK holds while it waits for a buffer entry. The change is two patches
+on release 1.1's sources (`eco/r13`), built by `make TREE=r13` in a source
+tree of its own with its own constraints (`constraints/r13`), and both
+levels were laid out afresh with the released stage scripts, release 1.0's
+pins and outlines and release 1.0's top die. The run record is
+[runs/release_1_3.rst](runs/release_1_3.rst).
+
+Both levels are **signed off** by whole runs in the working checkout, on the
+layouts that make builds at commit `bd19f91` and unchanged since: the
+partition's run (at `bd19f91`) gave **SIGNOFF PASS**,
+30 checks passed (`make TREE=r13 LEVEL=atu_port signoff-full
+SIGNOFF_FLAGS=--record`, 661 s), and the top's (at `9b44efc`, whose top
+bench switches the design's assertions off until the power-up reset has
+acted) gave **SIGNOFF PASS**, 31 checks passed (`make TREE=r13 LEVEL=atu_slice signoff-full
+SIGNOFF_FLAGS=--record`, 6,676 s).
+The figures below come from those two runs and from the own checks on the
+same layouts.
+
+| Target | Limit | atu_port | atu_slice |
+|---|---|---|---|
+| Reset of every register at one clock edge | both levels, both domains | pass (reset edge test: 240 falls, 250 rises, 0 off-edge) | pass (same test, 10 synchronizers) |
+| Private latency, narrowed check | <= 10 cycles | 9,296 headers, worst 8 cycles | 31,603 headers, worst 8 cycles |
+| Setup slack, SS, func | >= 0 | +33.9 ps | +45.9 ps |
+| Hold slack, FF | >= 0 | +12.1 ps | +10.1 ps |
+| Setup slack, SS, shift | >= 0 | +719 ps | +383 ps |
+| Flat timing, both levels | met | | setup +40.4 ps at SS, hold +9.6 ps at FF; shift +371.7 / +12.3 ps (own check) |
+| Clock insertion, skew, flat | <= 595 ps, <= 100 ps | 179 ps, 13.6 ps (partition alone) | 462.7 ps, 50.1 ps (own check) |
+| Static IR drop | 1.0% / 2.0% | 0.197% | 1.88% (VSS), 1.85% (VDD) |
+| Power, sustained workload | | 36.0 mW | 290.2 mW |
+| Utilization | 54% / 52% | 54.5% | 51.3% |
+| SLVT share of cell instances | <= 32% | 5.0% | 5.7% |
+| Channels between partitions | <= 12 um | | 10.014 um |
+| Outline, ports, pins, pin order | those of release 1.0 | unchanged (`[frozen]`, 4 of 4) | unchanged (`[frozen]`, 4 of 4) |
+| Scan shift, four-state, floorplan check | pass | pass (chains 1,206 to 1,207 and 177) | pass (chains 5,981 to 5,986 and 885) |
+| Bench, coverage, mutants | all pass, 90%, 85% / 70% | pass, 99.7% lines, 30 of 30 and 19 of 20 | pass, 99.0% lines, 29 of 30 and 19 of 20 (survivors 2 and 91, as in release 1.0) |
+| Planted faults | caught | latency delay after a parked WRITEBACK | release 1.3 without its synchronizers, caught by the reset edge test |
+| Translations per cycle | >= 3.96 | | 3.992 |
+
+The requirements' three flow results pass on the final layouts of both
+levels (`make TREE=r13 correlation`):
+
+| Flow result | Bar | atu_port | atu_slice |
+|---|---|---|---|
+| Stage WNS against signed-off WNS | within each stage's margin | pass, all five stages within | pass, all five stages within |
+| Per-layer R and C against OpenRCX | within 5% | pass, within 3.0% | pass, within 2.1% |
+| Global-route slack against extracted slack | 90% within 30 ps | pass, 99.4% of 1,251 endpoints | pass, 100.0% of 2,563 endpoints |
+
+Open for release 1.3:
+
+- The release run, `make signoff` from a clean clone with an empty build
+  folder, has not been made, so release 1.3 has no release commit yet. CI
+  (`.ci/run`, which runs `make ci`) passed 8 of 8 steps in a clean clone of
+  commit `932faac` with an empty HOME, in 949 s.
+- The partition's setup slack is +33.9 ps, against +57.6 ps in release 1.1:
+  the new layout's worst path is `xbar_ready` (700 ps input delay) into the
+  output queue, with two hold buffers on it, as in the 1.1 GHz grade.
+- The reset crossings through the scan bypass that synthesis merges into the
+  registers' reset gates are listed under the scheme `other`, which the
+  sign-off command does not verify (*salekhard-atu constraints*, section 5).
+- The synchronizers' flops start at their power-up values, so the reset of
+  the registers is unknown until the second clock edge after power-up. The
+  RTL's assertions hold off while their reset is not 1, and the top's bench
+  and the reset edge test switch the design's assertions off until the
+  power-up reset has acted, because gatesim starts the partitions' RTL at
+  random values. The design's state in those two edges is not checked.
+- Partition mutant 103 survives, as in release 1.1; its proof
+  (`make ECO=eco1 proofs PROOFS=eco1_survivor_103`) passed again, on the
+  register block's sources, which release 1.3 does not change. The top's
+  survivors 2 and 91 are those of release 1.0.
+- The latency checks and the reset edge test ran with one seed a run.
+- The signed-off figures rest on abstract, typical-only SRAM views and, at
+  the top, on the partition's timing views, so they are estimates there.
 
 ### Release 1.2 (1.1 GHz grade), not yet declared
 
@@ -43,7 +126,7 @@ from the own checks, all on the layouts of commit `b273f0f` (the partition
 of run G3 and the top of run G4), in the working checkout.
 
 The top's whole run GT1 (`make GRADE=1100 LEVEL=atu_slice signoff-full
-SIGNOFF_FLAGS=--record`) had not ended at this landing: after 11,025 s it had
+SIGNOFF_FLAGS=--record`) did not end: after 11,025 s it had
 passed 26 checks (lock, size, structure, design, equiv, bench, frozen, rtl,
 crossings, gatesim, mutants, coverage, placement, grid, power, parasitics,
 electrical, slack, corners, macros, drc, exceptions, clocks, constrained,
@@ -80,15 +163,20 @@ and routing +29.7 ps), each within its margin of GT1's setup slack of
 
 Open for release 1.2:
 
-- The release run, `make signoff` from a clean clone with an empty build
+- The grade's work is suspended. It is built on release 1.1's RTL, without
+  release 1.3's reset synchronizers, and takes them when its work resumes.
+- The release run, `make signoff-1.2` from a clean clone with an empty build
   folder (the grade from RTL, both whole runs with `--release`, release 1.0's
   top floorplan as the frozen start, the own checks and the hand-off), has
-  not been made. It takes about four hours. Until it passes, release 1.2 is
-  not signed off.
-- The top's whole run GT1 was still running at this landing (IR drop,
-  routing, levels, goals, faults and record to come), so the top is not
-  signed off at 1.1 GHz yet, and the top's correlation tables and the
+  not been made. Until it passes, release 1.2 is not signed off.
+- The top's whole run GT1 did not finish: the session that ran it ended
+  after the 26 checks above had passed, and it has not been run again. The
+  top is not signed off at 1.1 GHz, and the top's correlation tables and the
   grade's hand-off views were not built.
+- The grade's benches read `lock.hex` from ECO 1's patched copy
+  (`build/eco1/src`), which make no longer builds, so their lock runs fail
+  in a clean checkout (review finding RS-4). CI runs only the grade's lock
+  and design checks.
 - The partition's worst path (`xbar_ready` into the output queue, +9.7 ps)
   still carries a hold buffer of 29 ps; why repair kept it was not traced.
 - The flat timing check takes the top's constraints as written, and linked
@@ -245,47 +333,50 @@ The project needs the machine's sign-off command `signoff`, which judges every
 result; only its SIGNOFF PASS counts as signed off. The synthesis,
 place-and-route, simulation and equivalence tools and the step that each runs
 are named in [tools/README.rst](tools/README.rst). The open tools used are
-OpenROAD, OpenSTA, Yosys (with ABC, which the ECO script calls), SymbiYosys,
-Verilator and KLayout, with GNU patch for the ECO sources, the ASAP7
-platform in `$FLOW_HOME` and Debian's `rumur` for the protocol models.
-`build/` may be a link to a cache folder.
+OpenROAD, OpenSTA, Yosys, SymbiYosys, Verilator and KLayout, with GNU patch
+for the patched sources of later releases, the ASAP7 platform in
+`$FLOW_HOME` and Debian's `rumur` for the protocol models. `build/` may be a
+link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make` | both levels of release 1.0 to GDS, the partition's LEF and Liberty, the top's picture, then ECO 1 on them (release 1.1), then both levels of the 1.1 GHz grade (release 1.2) |
-| `make LEVEL=atu_port gds views` | the partition to GDS, LEF and Liberty |
-| `make LEVEL=atu_slice gds` | the top to GDS |
-| `make ECO=eco1 LEVEL=atu_port views` | release 1.0's partition, then ECO 1 on its routed database, to GDS, LEF and Liberty |
-| `make ECO=eco1 LEVEL=atu_slice gds` | the top of release 1.1: release 1.0's layout merged with the patched partition |
-| `make ECO=eco1 LEVEL=atu_port eco-picture` | the patched partition with the new cells highlighted |
-| `make ECO=eco1 LEVEL=atu_port equiv-final` | equivalence of the patched partition's final netlist with the patched RTL |
-| `make GRADE=1100 <target>` | any target of a level, the own checks and `handoff` on the 1.1 GHz grade, built in `build/1100` |
-| `make GRADE=1100 LEVEL=<level> signoff-full` | the whole sign-off run of a level of the grade |
-| `make GRADE=1100 boundary-arrivals` | arrivals at the partition pins in the flat slice, from which the partition's budgets are split |
+| `make` | both levels of release 1.0 to GDS, the partition's LEF and Liberty and the top's picture, then both levels of release 1.3, then both levels of the 1.1 GHz grade (release 1.2) |
+| `make LEVEL=atu_port gds views` | release 1.0's partition to GDS, LEF and Liberty |
+| `make LEVEL=atu_slice gds` | release 1.0's top to GDS |
+| `make TREE=r13 <target>` | any target of a level, the own checks, `reset-edge` and `handoff` on release 1.3, built in `build/r13` |
+| `make TREE=r13 LEVEL=<level> signoff-full` | the whole sign-off run of a level of release 1.3 (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`) |
+| `make TREE=r13 bench` | the sign-off command's lock, design, bench, coverage and mutant checks of both levels of release 1.3 |
+| `make TREE=r13 reset-edge` | the reset edge test on release 1.3 (`make reset-edge` runs it on release 1.0's RTL, where it fails) |
+| `make GRADE=1100 <target>` | the same on the 1.1 GHz grade, built in `build/1100` |
+| `make GRADE=1100 boundary-arrivals` | arrivals at the partition pins in the flat slice, from which the grade's partition budgets are split |
 | `make period-check` | the clock periods of the constraints against the sign-off configurations |
 | `make ci` | what CI runs (the test command) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make proofs` | the proofs of the equivalent mutants |
+| `make proofs` | the proofs of the equivalent mutants (`ECO=eco1 PROOFS=eco1_survivor_103`: mutant 103 of the register block, whose sources are the same in releases 1.1 and 1.3) |
 | `make sizes` | logic cells by module, from a synthesis that keeps the hierarchy |
-| `make clock-check flat-timing scan-shift four-state correlation` | the project's own checks (with `ECO=eco1`, on the layouts of release 1.1) |
-| `make LEVEL=<level> signoff-full` | the whole sign-off run of a level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `ECO=eco1` runs the level's ECO configuration) |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest (`ECO=eco1`: release 1.1 in `build/handoff_eco1`) |
-| `make signoff` | release 1.2, the 1.1 GHz grade: both levels from RTL to GDS beside release 1.0's floorplans, both whole runs, the own checks on the grade's layouts and the grade's hand-off views |
-| `make signoff-1.1` | release 1.1: release 1.0's layouts, ECO 1, both ECO configurations' whole runs, the own checks on the ECO layouts and the hand-off views |
+| `make clock-check flat-timing scan-shift four-state correlation` | the project's own checks on release 1.0 (with `TREE=r13`, on release 1.3) |
+| `make LEVEL=<level> signoff-full` | the whole sign-off run of a level of release 1.0 |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest (`TREE=r13`: release 1.3's, in `build/r13/build/handoff`) |
+| `make signoff` | release 1.3: both levels from RTL to GDS beside release 1.0's floorplans, both whole runs, the own checks on its layouts, the reset edge test and its hand-off views |
+| `make signoff-1.2` | the same for release 1.2, the 1.1 GHz grade |
 | `make signoff-1.0` | release 1.0: both levels to GDS, both whole runs, the own checks and the hand-off views |
+
+Release 1.1 is built and signed off at its own commit, `083e75e`, by
+`make signoff` there. ECO 1's layout scripts (`flow/eco`) and configurations
+(`signoff/*_eco1.toml`) stay in the tree for that commit, outside the build
+and CI, since release 1.3 is laid out afresh from the same patched RTL.
 
 The flow repeats a layout exactly at a fixed thread count, `THREADS=4` by
 default. The sign-off runs take `SIGNOFF_JOBS` and `SIGNOFF_CPUS`, which
 leave the layouts unchanged.
 
-The test command is `make ci`. It runs two lanes side by side. The first
-runs the sign-off command's lock, design, bench, coverage and mutant checks on
-both levels, the lock, design and bench checks of both ECO configurations,
-and the lock and design checks of both grade configurations, whose RTL and
-bench are those of the ECO configurations. The second runs the grade's
-partition through placement with its checks of constraints, macros and
-supplies, equivalence of that netlist with the RTL, the early sign-off of
-both grade levels, and the floorplan check.
+The test command is `make ci`. It assembles release 1.3's tree and runs two
+lanes side by side. The first runs the sign-off command's lock, design,
+bench, coverage and mutant checks on both levels of release 1.3, the reset
+edge test, and the lock and design checks of both grade configurations. The
+second runs release 1.3's partition through placement with its checks of
+constraints, macros and supplies, equivalence of that netlist with the RTL,
+the early sign-off of both levels, and the floorplan check.
 
 ## Documents
 
@@ -303,3 +394,4 @@ both grade levels, and the floorplan check.
 | [runs/eco1.rst](runs/eco1.rst) | ECO 1: logic patch, layout change and sign-off of the decoder lock |
 | [runs/release_1_1.rst](runs/release_1_1.rst) | release notes of release 1.1 |
 | [runs/grade_1100.rst](runs/grade_1100.rst) | the 1.1 GHz grade: go or no-go, each run with its cause and fix, whole runs |
+| [runs/release_1_3.rst](runs/release_1_3.rst) | release 1.3: the reset synchronizers and the latency check, tests and planted faults, layouts and whole runs |
