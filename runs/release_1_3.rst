@@ -233,8 +233,21 @@ of 1,251 endpoints (99.4%) within 30 ps at global route, and every stage
 within its margin of the signed-off +33.9 ps (synthesis +37.9, floorplan
 +25.9, placement +106.9, tree +27.3, routing +32.9 ps).
 
-The flat timing ran while the top's whole run was going, so it printed no
-sign-off figures beside its own.
+Run again after the top's whole run, the flat timing check printed the
+sign-off figures beside its own:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Sign-off setup  Sign-off hold
+   func   ss           40.4        0.0      27.4       0.0            45.9           27.9
+   func   ff          228.4        0.0       9.6       0.0           233.9           10.1
+   shift  ss          371.7        0.0      33.8       0.0           383.3           27.9
+   shift  ff          677.8        0.0      12.3       0.0           682.6           10.1
+
+``make TREE=r13 handoff`` gathered the 26 hand-off files of both levels in
+``build/r13/build/handoff``. Their manifest, written by ``flow/manifest.py``
+at commit ``bf5202c``, is kept as ``runs/handoff_manifest_1_3.txt``. The
+partition's LEF is byte for byte that of release 1.0.
 
 At the top the flow results passed too (``correlation: PASS atu_slice``):
 per-layer R and C within 2.1% of extraction, 2,562 of 2,563 endpoints
