@@ -111,6 +111,11 @@ atu_port    10, all pass                  9,296                    8 cycles
 atu_slice   12, all pass                  31,603                   8 cycles
 ==========  ============================  =======================  ============
 
+The sign-off command runs the benches in two states. In the team's
+simulator, in four states from unknown, the partition's runs ``reset`` and
+``parked_writeback`` and the top's runs ``reset_ring`` and ``reset_core``
+passed too (``BENCH PASS``, seed 1); the other runs were not made there.
+
 4 Layout
 ========
 
