@@ -68,7 +68,7 @@ same layouts.
 | Outline, ports, pins, pin order | those of release 1.0 | unchanged (`[frozen]`, 4 of 4) | unchanged (`[frozen]`, 4 of 4) |
 | Scan shift, four-state, floorplan check | pass | pass (chains 1,206 to 1,207 and 177) | pass (chains 5,981 to 5,986 and 885) |
 | Bench, coverage, mutants | all pass, 90%, 85% / 70% | pass, 99.7% lines, 30 of 30 and 19 of 20 | pass, 99.0% lines, 29 of 30 and 19 of 20 (survivors 2 and 91, as in release 1.0) |
-| Planted faults | caught | latency delay after a parked WRITEBACK | release 1.3 without its synchronizers, caught by the reset edge test |
+| Planted faults | caught | a delay of private headers after a parked WRITEBACK, caught by the run `parked_writeback` | release 1.3 without its synchronizers, caught by the reset edge test |
 | Translations per cycle | >= 3.96 | | 3.992 |
 
 The requirements' three flow results pass on the final layouts of both
