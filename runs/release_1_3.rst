@@ -76,7 +76,9 @@ Release 1.1's RTL (release 1.0 and ECO 1)    FAIL, 240 off-edge changes
                                              0 errors
 ===========================================  ==============================================
 
-Every failure is a fall: the release was already synchronous. The top's
+Every failure is a fall: the release was already synchronous. Seeds 2 to 9
+of the test on release 1.3 passed the same way (the counts do not depend on
+the seed, only the times do). The top's
 configuration plants the fault ``reset_between_edges`` (release 1.3 without
 its RTL patch), which the whole run must see fail this test.
 
@@ -275,7 +277,8 @@ tree +7.1, routing +48.7 ps).
 - The design's state in the two edges after power-up, before the reset has
   acted, is not checked: the benches switch the design's assertions off
   until then.
-- The latency checks and the reset edge test ran with one seed a run. The
+- The latency checks ran with one seed a run, and the reset edge test with
+  seeds 1 to 9. The
   directed run ``parked_writeback`` never lets the parked WRITEBACK age at
   the output, so the 32-cycle aging limit is not exercised there.
 - The figures rest on abstract, typical-only SRAM views and, at the top, on

@@ -102,7 +102,8 @@ Open for release 1.3:
   (`make ECO=eco1 proofs PROOFS=eco1_survivor_103`) passed again, on the
   register block's sources, which release 1.3 does not change. The top's
   survivors 2 and 91 are those of release 1.0.
-- The latency checks and the reset edge test ran with one seed a run.
+- The latency checks ran with one seed a run; the reset edge test passed
+  with seeds 1 to 9.
 - The signed-off figures rest on abstract, typical-only SRAM views and, at
   the top, on the partition's timing views, so they are estimates there.
 
